@@ -42,6 +42,38 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# FREE-RUNNING LEAVES
+# The tree builder balances the free-running branch at its buffer but builds nothing below it.
+# In run P3 that buffer drove 47 registers spread over 70 um, with 80 ps of clock-pin slew at
+# TT. The registers are split by height into groups, each behind a buffer at its centre, which
+# adds about 15 ps to their arrival.
+set branch_buffer [get_cells free_running_clock_buffer*]
+set branch_net [get_nets -of_objects [get_pins -of_objects $branch_buffer -filter "direction == output"]]
+set sinks {}
+foreach pin [get_pins -of_objects $branch_net -filter "direction == input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  lappend sinks [list [get_full_name $pin] $x $y]
+}
+set sinks [lsort -integer -index 2 $sinks]
+set group_count [expr {int(ceil([llength $sinks] / double($free_running_group)))}]
+set group_size [expr {int(ceil([llength $sinks] / double($group_count)))}]
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+for {set group 0} {$group < $group_count} {incr group} {
+  set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  set pins {}
+  set x 0
+  set y 0
+  foreach member $members {
+    lappend pins [get_pins [lindex $member 0]]
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  set location [list [expr {$x / double([llength $members]) / $microns}] \
+    [expr {$y / double([llength $members]) / $microns}]]
+  insert_buffer -buffer_cell $free_running_leaf_buffer -net [get_full_name $branch_net] -load_pins $pins \
+    -location $location -buffer_name free_running_leaf_$group -net_name free_running_leaf_$group
+}
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

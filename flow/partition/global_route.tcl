@@ -22,7 +22,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # REPAIR ON ROUTED WIRES
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt

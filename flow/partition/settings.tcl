@@ -55,7 +55,9 @@ set strap_width_m6 0.288
 set strap_spacing_m6 0.096
 set strap_pitch_m6 5.4
 set strap_offset_m6 0.513
-set macro_strap_pitch_m5 2.7
+# The drop analysis feeds each macro's current in at its centre, and with straps 2.7 um apart
+# the tables' thin M4 pins carried it 1.4 um sideways (3.9 mV at the corner table, run P3).
+set macro_strap_pitch_m5 1.35
 
 # PLACEMENT
 set min_routing_layer M2
@@ -78,10 +80,17 @@ set root_gate_master ICGx4_ASAP7_75t_SL
 set group_gate_master ICGx2_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_cluster_diameter 50
+# The tree builder builds nothing below the free-running branch's buffer, so its registers get
+# leaf buffers of our own, at most this many registers each
+set free_running_group 12
+set free_running_leaf_buffer BUFx12f_ASAP7_75t_SL
 # Hold repair aims this far past zero at both corners, in ps, for the partition's own 4 to 6 ps
 # loss in flat timing
 set hold_margin 8
 set setup_margin 0
+# Slew repair aims this far inside the limit, in percent, since routed wires came out up to 7 ps
+# slower than the global route's estimate (run P3)
+set slew_margin 10
 
 # ROUTING
 set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.20}
