@@ -326,15 +326,30 @@ hold buffers and repair are all in place. We no longer estimate growth.
      - 53.8% with run P3's cells, aspect 1.39, whole row pairs and 0.432 um steps
 
 The partition is then 134.136 x 96.66 um with its 0.54 um margin. The die follows
-from it as before.
+from it as before, except that each row of partitions stands where the partitions'
+side pins meet the top's M4 tracks.
 
-* Width 576.58 um is two 5 um margins, four partitions of 134.136 um and three
+* Width 576.72 um is two 5 um margins, four partitions of 134.136 um and three
   10 um channels, on the 0.432 um grid.
-* Height 278.37 um is two 5 um strips, two partitions of 96.66 um and the 75 um
-  spine, on the 0.27 um row grid.
+* Height 281.07 um is the south strip of 5.94 um, two partitions of 96.66 um, the
+  spine of 76.68 um and the north strip of 5.13 um, on the 0.27 um row grid.
 
-The die is 2.07:1. Runs P3 and T2, which this landing reports, still used the larger
-core of 135.648 x 97.2 um (die 587.088 x 281.61 um), sized from the synthesized area
-with 15% growth. The partition settings now hold the frozen core, so the next full
-build uses it.
+The die is 2.05:1.
 
+Row positions
+-------------
+
+The partition's scan and test pins on its short edges are M4 pins on the
+partition's own M4 tracks, which start at 12 nm and repeat every 48 nm. The top
+has the same tracks from its own origin, so a row of partitions can stand only at
+a height where both sets meet. The rows stand on the 0.27 um row grid, and the two
+grids meet only every 2.16 um. For the south row, which is mirrored, the pin's
+distance from the partition's top edge counts instead of its distance from the
+bottom edge.
+
+The floorplan stage therefore reads the side pins from the partition abstract and
+places each row at the lowest aligned height that keeps the planned strip and
+spine. The south row then stands at y = 5.94 um and the north row at
+y = 179.28 um, and the spine grows from 75 to 76.68 um. With the rows on the plain
+row grid the router found no access point on ``scan_in[0]`` of ``u_partition_0``
+and ``u_partition_4`` (run T3).

@@ -10,11 +10,54 @@ set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [to_um [$partition_master getWidth]]
 set partition_height [to_um [$partition_master getHeight]]
 
+# TRACK ALIGNMENT
+# The partitions' side pins are M4 pins on the partition's own M4 tracks, which repeat every
+# 48 nm. A row of partitions stands only where those pins meet the top's M4 tracks, and the
+# row grid and the M4 grid meet every 2.16 um. The mirrored south row turns the pin's offset
+# from the partition's bottom edge into its offset from the top edge.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_step [to_dbu 0.048]
+set m4_origin [to_dbu 0.012]
+set row_step [to_dbu $row_height]
+set side_pin_y {}
+foreach terminal [$partition_master getMTerms] {
+  foreach pin [$terminal getMPins] {
+    foreach box [$pin getGeometry] {
+      set on_side [expr {[$box xMin] == 0 || [$box xMax] == [$partition_master getWidth]}]
+      if {[$box getTechLayer] eq $m4 && $on_side} {
+        lappend side_pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+if {[llength $side_pin_y] == 0} {
+  error "the partition abstract has no M4 pin on its short edges"
+}
+
+# Lowest position on the row grid at or above the given height that puts the side pins on track
+proc aligned_row {lowest orientation} {
+  global row_step m4_step m4_origin side_pin_y partition_master
+  set y [expr {int(ceil([to_dbu $lowest] / double($row_step))) * $row_step}]
+  for {set step 0} {$step < 16} {incr step} {
+    set misses 0
+    foreach pin_y $side_pin_y {
+      set offset [expr {$orientation eq "R0" ? $pin_y : [$partition_master getHeight] - $pin_y}]
+      if {($y + $offset - $m4_origin) % $m4_step != 0} { incr misses }
+    }
+    if {$misses == 0} { return [to_um $y] }
+    incr y $row_step
+  }
+  error "no row position above $lowest um puts the $orientation side pins on the M4 tracks"
+}
+
 # OUTLINE
 # Every size below follows from the partition outline, so a new partition
-# abstract moves the whole floorplan with it.
+# abstract moves the whole floorplan with it. The rows go to the first aligned
+# positions that keep the strips and the spine at their planned widths.
+set south_y [aligned_row $strip MX]
+set north_y [aligned_row [expr {$south_y + $partition_height + $spine}] R0]
 set die_width [snap [expr {2 * $strip + 4 * $partition_width + 3 * $channel}] $x_grid]
-set die_height [snap [expr {2 * $strip + 2 * $partition_height + $spine}] $row_height]
+set die_height [expr {ceil(($north_y + $partition_height + $strip) / $row_height - 1e-9) * $row_height}]
 set core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
   [expr {$die_height - $core_margin_y}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area $core_area -site $site
@@ -23,8 +66,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # PARTITIONS
 # North row R0, south row MX, so the outer edge faces the die edge and the
 # pin order along x is the same in both rows.
-set north_y [snap [expr {$die_height - $strip - $partition_height}] $row_height]
-set south_y [snap $strip $row_height]
 foreach inst $partitions {
   set index [partition_index $inst]
   set column [expr {$index % 4}]
