@@ -88,6 +88,14 @@ the other, are about 235 ps each, so 5% OCV costs about 24 ps of hold margin, pl
 the 10 ps hold uncertainty (estimate). A flop's clock to output and the wire cover
 most crossings, and hold buffers fix the rest.
 
+The balance is made twice. The clock tree stage delays each group of top registers
+with buffer pairs at its head until its mean arrival meets the target, on placement
+wire estimates. Those estimates put every clock net on M6, while the local trees run
+on M2 to M5, and on the first global route the stations and the core bands arrived
+late (run T3). The global route stage therefore finds the groups again by their buffer
+names, measures them on the global route's parasitics, adds or removes delay buffers
+in up to four passes, and routes the design once more from the start.
+
 Free-running branch
 -------------------
 

@@ -1,6 +1,7 @@
 source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
+source flow/top/balance.tcl
 read_db build/top/scan/4_1_scan.odb
 read_top_libraries {slow fast}
 read_sdc $::env(TOP_SDC)
@@ -21,7 +22,6 @@ set block [ord::get_db_block]
 # arrive earlier.
 set tree_master BUFx12f_ASAP7_75t_SL
 set head_master BUFx4_ASAP7_75t_R
-set delay_master BUFx2_ASAP7_75t_R
 set macro_master BUFx8_ASAP7_75t_R
 set segment_length 150.0
 set run_name $::env(TOP_RUN)
@@ -112,21 +112,6 @@ foreach iterm [concat $free_sinks [$gated_net getITerms]] {
   if {[$iterm getInst] ne $root_gate} {
     $iterm disconnect
   }
-}
-
-# BUFFERS
-# A buffer is placed at its computed point, driven by the given net, and
-# drives a new net of its own name. Legalization moves it by a few sites.
-proc add_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [to_dbu $x] [to_dbu [snap $y $::row_height]]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $net
 }
 
 # ROOT GATE AND TRUNK
@@ -319,110 +304,15 @@ dict for {macro iterms} $macros {
 detailed_placement
 
 # BALANCE
-# Each group's mean arrival at SS is moved to the target by delay buffers
-# added to (or taken from) the front of its chain. The delay of one buffer
-# is measured on each group's own chain, so a group ends within half a
-# buffer (about 12 ps) of the target.
 set_propagated_clock [all_clocks]
 set taps {}
 foreach inst $partitions {
   lappend taps [$inst getName]/clk
 }
-
-proc group_arrival {branch} {
-  set values {}
-  foreach iterm [dict get $branch sinks] {
-    lappend values [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] core_clk slow]
-  }
-  mean $values
-}
-
-# Delay buffers go between the head's net and its present load, and come
-# out from the same place; serial numbers keep their names unique.
-proc add_delays {group count} {
-  upvar #0 branches branches
-  set head [dict get $branches $group head]
-  lassign [dict get $branches $group location] x y
-  foreach iterm [$head getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
-  $load disconnect
-  set net $head
-  for {set k 0} {$k < $count} {incr k} {
-    dict set branches $group serial [expr {[dict get $branches $group serial] + 1}]
-    set net [add_buffer clock_${group}_delay_[dict get $branches $group serial] $::delay_master $x $y $net]
-  }
-  $load connect $net
-  dict set branches $group delays [expr {[dict get $branches $group delays] + $count}]
-}
-
-proc remove_delays {group count} {
-  upvar #0 branches branches
-  set head [dict get $branches $group head]
-  for {set k 0} {$k < $count && [dict get $branches $group delays] > 0} {incr k} {
-    foreach iterm [$head getITerms] {
-      if {[$iterm isInputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    set output [[$buffer findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    foreach iterm $loads {
-      $iterm connect $head
-    }
-    dict set branches $group delays [expr {[dict get $branches $group delays] - 1}]
-  }
-}
-
 dict for {group branch} $branches {
   dict set branches $group step 24.0
 }
-for {set pass 1} {$pass <= 6} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set tap_values {}
-  foreach tap $taps {
-    lappend tap_values [clock_arrival $tap core_clk slow]
-  }
-  set target [expr {[mean $tap_values] + $insertion}]
-  set changed 0
-  set line [format "pass %d: target %.1f ps;" $pass $target]
-  dict for {group branch} $branches {
-    set arrival [group_arrival $branch]
-    if {[dict exists $branch added] && [dict get $branch added] != 0} {
-      set measured [expr {($arrival - [dict get $branch arrival]) / [dict get $branch added]}]
-      dict set branches $group step [expr {min(40.0, max(10.0, $measured))}]
-    }
-    set count [expr {int(round(($target - $arrival) / [dict get $branches $group step]))}]
-    if {$count < 0} {
-      set count [expr {-min(-$count, [dict get $branches $group delays])}]
-    }
-    dict set branches $group arrival $arrival
-    dict set branches $group added $count
-    append line [format " %s %.0f%+d" $group $arrival $count]
-    if {$count > 0} {
-      add_delays $group $count
-      incr changed
-    } elseif {$count < 0} {
-      remove_delays $group [expr {-$count}]
-      incr changed
-    }
-  }
-  puts $line
-  if {$changed == 0} {
-    break
-  }
-  detailed_placement
-}
+balance_groups $taps $insertion 6 placement
 
 # TIMING REPAIR
 # The port budgets follow the built tree, so the constraints are read again

@@ -2,6 +2,7 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
+source flow/top/balance.tcl
 read_db build/top/hold/4_4_neighbours.odb
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
@@ -98,6 +99,28 @@ global_route -allow_congestion -verbose -congestion_report_file build/top/route/
 write_db build/top/route/5_1_global_route.odb
 if {[file exists build/top/route/congestion.rpt] && [file size build/top/route/congestion.rpt] > 0} {
   error "global route overflows, see build/top/route/congestion.rpt"
+}
+
+# BALANCE ON ROUTED WIRES
+# The clock tree stage balances the register groups on placement estimates
+# with M6's resistance on every clock net, but the leaf trees run on M2 to
+# M5, and on the global route the stations and core bands arrived late
+# (run T3). They are balanced again on the global route's parasitics.
+set branches [find_branches]
+set taps {}
+foreach inst [find_partitions] {
+  lappend taps [$inst getName]/clk
+}
+balance_groups $taps [partition_insertion slow] 4 global_routing
+
+# After the balance's incremental routes, repair_design inside another
+# incremental route stops with EST-0104 (inconsistent parasitics state), so
+# the design is routed once more from the start.
+file delete -force build/top/route/congestion_balanced.rpt
+global_route -allow_congestion -congestion_report_file build/top/route/congestion_balanced.rpt
+write_db build/top/route/5_1_global_route.odb
+if {[file exists build/top/route/congestion_balanced.rpt] && [file size build/top/route/congestion_balanced.rpt] > 0} {
+  error "global route overflows after the balance, see build/top/route/congestion_balanced.rpt"
 }
 
 # TIMING AT GLOBAL ROUTE

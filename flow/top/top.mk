@@ -94,6 +94,7 @@ top-scan: $(TOP_BUILD)/scan/4_1_scan.odb
 
 # CLOCK TREE
 $(TOP_BUILD)/cts/4_2_cts.odb: $(TOP_BUILD)/scan/4_1_scan.odb flow/top/clock_tree.tcl flow/top/clock_figures.tcl \
+  flow/top/balance.tcl \
   flow/top/libraries.tcl $(TOP_SDC) $(PARTITION_LIB)
 	$(call top_step,clock_tree)
 
@@ -110,6 +111,7 @@ top-hold: $(TOP_BUILD)/hold/4_4_neighbours.odb
 
 # ROUTING
 $(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/hold/4_4_neighbours.odb flow/top/global_route.tcl \
+  flow/top/balance.tcl flow/top/clock_figures.tcl \
   flow/top/spine_cuts.tcl
 	$(call top_step,global_route)
 
