@@ -50,14 +50,16 @@ set_output_delay {*}$register_outside -max 4500 [get_ports {reg_ack reg_rdata[*]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains
-# Chains 0 to 9 shift on clk and chain 10 on reg_clk. Every scan port keeps 30% of its clock's
+# Chains 0 to 9 shift on clk and chain 10 on reg_clk. Every scan input keeps 30% of its clock's
 # period outside, as in shift mode. At 353 ps a row's first partition still sees scan_in inside
-# its own 470 ps pin budget.
+# its own 470 ps pin budget. Each chain ends on a lockup latch that opens on the falling edge,
+# so in this mode scan_out follows half a period late and keeps only 10% outside (118 ps).
+# Nothing samples scan_out in functional mode; the budget keeps the ports timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max 353 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 353 $core_scan_out
+set_output_delay {*}$core_outside -max 118 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$register_outside -max 3000 [get_ports {scan_in[10]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[10]}]

@@ -60,8 +60,19 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# In func a chain's last lockup latch opens on the falling edge, so scan_out keeps 10% outside.
+# Nothing samples it in that mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
