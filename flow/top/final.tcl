@@ -26,6 +26,18 @@ if {$violations > 0} {
 }
 global_connect
 
+# NET NAMES
+# A net that keeps a port's name while the port drives or loads another net
+# would be joined to that port in Verilog (a chain end, or a buffered input),
+# so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[$net getName]_internal"
+  }
+}
+
 # FINAL DATABASE AND VIEWS
 write_db build/top/final/6_final.odb
 write_def build/top/final/6_final.def

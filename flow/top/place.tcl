@@ -79,7 +79,12 @@ puts [format "standard cells %d, %.1f um2 (taps and end caps excluded)" $count $
 # Track demand of the global route at vertical cuts through the spine, on
 # the two horizontal layers that carry the spine's buses. Capacity counts
 # the tracks left by macro obstructions and supply straps.
+# The few nets that join the edge strips to the spine still cross the
+# partitions here and overflow in every extra iteration, until the global
+# route stage moves their strip cells to the channels. The estimate stops
+# after five.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose -congestion_report_file build/top/place/congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 5 \
+  -congestion_report_file build/top/place/congestion.rpt
 write_db build/top/place/3_2_route_guides.odb
 source flow/top/spine_cuts.tcl
