@@ -85,8 +85,8 @@ if {$moved > 0} {
 # beside the west counter macros, where the drop of column 1 meets the
 # spine's buses on M6 and M7, stayed over capacity through 50 extra
 # iterations, and the router then dropped the rule on that net by itself.
-# The database is written first; the stage then stops on any overflow, so
-# detailed routing never starts from a congested global route.
+# The stage stops on any overflow, so detailed routing never starts from a
+# congested global route.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -96,7 +96,6 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 file delete -force build/top/route/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file build/top/route/congestion.rpt
-write_db build/top/route/5_1_global_route.odb
 if {[file exists build/top/route/congestion.rpt] && [file size build/top/route/congestion.rpt] > 0} {
   error "global route overflows, see build/top/route/congestion.rpt"
 }
@@ -113,77 +112,8 @@ foreach inst [find_partitions] {
 }
 balance_groups $taps [partition_insertion slow] 4 global_routing
 
-# After the balance's incremental routes, repair_design inside another
-# incremental route stops with EST-0104 (inconsistent parasitics state), so
-# the design is routed once more from the start.
-file delete -force build/top/route/congestion_balanced.rpt
-global_route -allow_congestion -congestion_report_file build/top/route/congestion_balanced.rpt
-write_db build/top/route/5_1_global_route.odb
-if {[file exists build/top/route/congestion_balanced.rpt] && [file size build/top/route/congestion_balanced.rpt] > 0} {
-  error "global route overflows after the balance, see build/top/route/congestion_balanced.rpt"
-}
-
-# TIMING AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-set_aside_partition_hold
-foreach corner {slow fast} {
-  puts [corner_slack $corner max]
-  puts [corner_slack $corner min]
-}
-
-# REPAIR AT GLOBAL ROUTE
-# Only where the routed estimate shows a miss; the global route is then
-# brought up to date incrementally.
-if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-  detailed_placement
-  global_route -end_incremental -congestion_report_file build/top/route/congestion_repair.rpt
-  write_db build/top/route/5_1_global_route.odb
-  if {[file exists build/top/route/congestion_repair.rpt] && [file size build/top/route/congestion_repair.rpt] > 0} {
-    error "global route overflows after repair, see build/top/route/congestion_repair.rpt"
-  }
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    puts "after repair: [corner_slack $corner max]"
-    puts "after repair: [corner_slack $corner min]"
-  }
-}
-
-# SPINE CUTS
-set spine_cut_file build/top/route/spine_cuts.txt
-source flow/top/spine_cuts.tcl
-
-# CLOCK TREE LAYERS
-# Guide length per layer on the tree's own nets; anything below M6 is a
-# pin's via stack.
-set block [ord::get_db_block]
-set out [open build/top/reports/clock_tree_layers.txt w]
-puts $out [format "%-22s %8s %8s %8s" net M6_um M7_um other_um]
-set wrong 0
-foreach net [$block getNets] {
-  if {![regexp {^clock_(trunk_\d+|centre|pair_\w+|column_\d+)$} [$net getName]]} {
-    continue
-  }
-  set length [dict create M6 0.0 M7 0.0 other 0.0]
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    set box [$guide getBox]
-    set span [to_um [expr {max([$box dx], [$box dy])}]]
-    dict set length [expr {$layer in {M6 M7} ? $layer : "other"}] \
-      [expr {[dict get $length [expr {$layer in {M6 M7} ? $layer : "other"}]] + $span}]
-  }
-  puts $out [format "%-22s %8.1f %8.1f %8.1f" [$net getName] [dict get $length M6] [dict get $length M7] \
-    [dict get $length other]]
-  if {[dict get $length other] > 10.0} {
-    incr wrong
-  }
-}
-close $out
-puts [read [set channel [open build/top/reports/clock_tree_layers.txt]]]
-close $channel
-if {$wrong > 0} {
-  puts "WARNING: $wrong tree nets have guides below M6 beyond their pins' via stacks"
-}
+# The balance edits the netlist outside the resizer, and this release keeps
+# those nets marked stale until its next incremental repair, which then stops
+# with EST-0104 (inconsistent parasitics state). The timing and repair
+# therefore run in a session of their own (route_repair.tcl).
+write_db build/top/route/5_0_global_route.odb

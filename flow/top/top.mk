@@ -110,10 +110,13 @@ $(TOP_BUILD)/hold/4_4_neighbours.odb: $(TOP_BUILD)/hold/4_3_hold.odb flow/top/ne
 top-hold: $(TOP_BUILD)/hold/4_4_neighbours.odb
 
 # ROUTING
-$(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/hold/4_4_neighbours.odb flow/top/global_route.tcl \
-  flow/top/balance.tcl flow/top/clock_figures.tcl \
-  flow/top/spine_cuts.tcl
+$(TOP_BUILD)/route/5_0_global_route.odb: $(TOP_BUILD)/hold/4_4_neighbours.odb flow/top/global_route.tcl \
+  flow/top/balance.tcl flow/top/clock_figures.tcl
 	$(call top_step,global_route)
+
+$(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/route/5_0_global_route.odb flow/top/route_repair.tcl \
+  flow/top/crossings.tcl flow/top/spine_cuts.tcl
+	$(call top_step,route_repair)
 
 $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb flow/top/detail_route.tcl
 	$(call top_step,detail_route)
