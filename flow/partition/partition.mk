@@ -89,7 +89,7 @@ $(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb flow/partition/
 
 # FILL, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow's own klayout step from the final DEF.
-partition-final: $(PARTITION_BUILD)/final/6_final.gds
+partition-final: $(PARTITION_BUILD)/final/6_final.gds $(PARTITION_BUILD)/synth/1_synth.v
 
 $(PARTITION_BUILD)/final/6_final.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/final.tcl $(PARTITION_SETTINGS)
 	$(call partition_stage,final)
