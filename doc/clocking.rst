@@ -88,6 +88,12 @@ the other, are about 235 ps each, so 5% OCV costs about 24 ps of hold margin, pl
 the 10 ps hold uncertainty (estimate). A flop's clock to output and the wire cover
 most crossings, and hold buffers fix the rest.
 
+Each group starts with a head buffer at its node and ends with a leaf buffer at the
+centroid of its registers. The core groups east of the die centre hang off the centre
+node, up to 200 um away, so a group more than 60 um from its node gets a BUFx12f head
+like the tree's own buffers. With a BUFx4 there, the slew at the end of that wire made
+the next buffer take 272 ps at SS on the global route (run T4).
+
 The balance is made twice. The clock tree stage delays each group of top registers
 with buffer pairs at its head until its mean arrival meets the target, on placement
 wire estimates. Those estimates put every clock net on M6, while the local trees run

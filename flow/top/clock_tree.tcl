@@ -22,6 +22,11 @@ set block [ord::get_db_block]
 # arrive earlier.
 set tree_master BUFx12f_ASAP7_75t_SL
 set head_master BUFx4_ASAP7_75t_R
+# The core groups east of the die centre hang off the centre node, up to
+# 200 um away. Driven by a BUFx4, that wire's slew made their first delay
+# buffer take 272 ps at SS on the global route (run T4), so a far group's
+# head is a tree buffer.
+set far_head_distance 60.0
 set macro_master BUFx8_ASAP7_75t_R
 set segment_length 150.0
 set run_name $::env(TOP_RUN)
@@ -229,8 +234,14 @@ dict for {group iterms} $groups {
     set node_xy [node_location $node]
   }
   lassign $node_xy x y
-  set head [add_buffer clock_${group}_head $head_master $x $y $node]
-  lassign [centroid $iterms] x y
+  lassign [centroid $iterms] group_x group_y
+  set master $head_master
+  if {abs($group_x - $x) + abs($group_y - $y) > $far_head_distance} {
+    set master $tree_master
+  }
+  set head [add_buffer clock_${group}_head $master $x $y $node]
+  set x $group_x
+  set y $group_y
   set leaf [add_buffer clock_${group}_leaf $delay_master $x $y $head]
   foreach iterm $iterms {
     $iterm connect $leaf

@@ -1,0 +1,53 @@
+T5: strong heads for far register groups
+========================================
+
+Run T4 showed that the core groups east of the die centre, whose head buffer sits at
+the centre node and drives up to 200 um of wire, arrived with a slew that made their
+first delay buffer take 272 ps at SS on the global route. The clock tree stage now gives
+a group whose registers lie more than 60 um from its node a BUFx12f head, the tree's own
+buffer. Everything else is as in run T4, from the same placement and scan database.
+
+The stronger heads add input load at the centre node, so the taps arrive 13.5 ps later
+at the clock stage (305.8 ps against 292.3 ps at SS, placement estimate).
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - T4
+     - T5
+   * - Balance target at SS (ps)
+     - 587.2
+     - 573.6
+   * - Group means after the balance (ps)
+     - 578 to 626
+     - 563 to 601
+   * - Setup at SS before repair
+     - -167.3 ps, 62 endpoints
+     - -92.8 ps, 36 endpoints
+   * - Hold at SS before repair
+     - -128.6 ps, 18 endpoints
+     - -66.7 ps, 6 endpoints
+   * - Hold at FF before repair
+     - -104.8 ps, 733 endpoints
+     - -70.7 ps, 473 endpoints
+   * - Setup at SS after repair
+     - -31.3 ps, 3 endpoints
+     - -13.4 ps, 3 endpoints
+   * - Hold at SS after repair
+     - -20.3 ps, 4 endpoints
+     - +8.3 ps
+   * - Hold at FF after repair
+     - -15.8 ps, 10 endpoints
+     - -18.2 ps, 13 endpoints
+   * - Spine's worst cut, M4 and M6
+     - 64.1%
+     - 60.3%
+
+The taps still arrive about 47 ps later on the global route than the clock stage's
+placement estimate, which puts every M6 resistance on the tree's nets. The group means
+still spread over 38 ps, because a station group can only be delayed, never sped up,
+and station B of column 1 arrives 27 ps over the target with no delay buffer to remove.
