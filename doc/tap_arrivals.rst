@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T2 made this table from the top's clock tree stage, with wire parasitics estimated from placement and the partition insertion taken from the partition's slow view.
+Run T5 made this table from the routed top, with parasitics extracted by OpenRCX from its routing.
 
 .. list-table::
    :header-rows: 1
@@ -13,44 +13,44 @@ Run T2 made this table from the top's clock tree stage, with wire parasitics est
      - SS arrival less the SS mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 295.3
-     - 203.2
-     - -0.5
+     - 383.9
+     - 288.9
+     - +15.4
    * - ``clock_tap_1``
      - u_partition_1
-     - 295.6
-     - 203.5
-     - -0.2
+     - 385.7
+     - 290.2
+     - +17.2
    * - ``clock_tap_2``
      - u_partition_2
-     - 295.8
-     - 203.6
-     - +0.1
+     - 353.6
+     - 260.5
+     - -14.9
    * - ``clock_tap_3``
      - u_partition_3
-     - 295.0
-     - 202.7
-     - -0.8
+     - 351.5
+     - 258.4
+     - -17.0
    * - ``clock_tap_4``
      - u_partition_4
-     - 296.1
-     - 204.1
-     - +0.4
+     - 383.4
+     - 288.5
+     - +14.9
    * - ``clock_tap_5``
      - u_partition_5
-     - 297.1
-     - 205.0
-     - +1.4
+     - 384.3
+     - 288.9
+     - +15.8
    * - ``clock_tap_6``
      - u_partition_6
-     - 295.0
-     - 202.7
-     - -0.7
+     - 353.6
+     - 260.3
+     - -14.9
    * - ``clock_tap_7``
      - u_partition_7
-     - 296.0
-     - 203.8
-     - +0.3
+     - 352.0
+     - 259.0
+     - -16.5
 
-At SS the taps arrive at 295.7 ps on average and lie within 2.2 ps of each other.
-At FF the taps arrive at 203.6 ps on average and lie within 2.3 ps of each other.
+At SS the taps arrive at 368.5 ps on average and lie within 34.2 ps of each other.
+At FF the taps arrive at 274.3 ps on average and lie within 31.8 ps of each other.

@@ -38,6 +38,16 @@ foreach net [$block getNets] {
   }
 }
 
+# The clock tree stage names each buffer's output net after the buffer. In
+# SPEF a node of such a net (clock_centre:98) reads as a pin of the
+# instance, so the reader dropped those nodes (STA-1652) and the tree's
+# wires lost their parasitics. Those nets take an _out suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+  }
+}
+
 # FINAL DATABASE AND VIEWS
 write_db build/top/final/6_final.odb
 write_def build/top/final/6_final.def
