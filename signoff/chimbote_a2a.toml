@@ -1,4 +1,5 @@
-include = "signoff/chimbote_a2a.limits.toml"
+# The power stage of the flow writes the bump feed points on M9 for the drop analysis
+include = ["signoff/chimbote_a2a.limits.toml", "build/top/power_sources.toml"]
 design = "design.json"
 patience = 4
 
