@@ -117,6 +117,38 @@ def watched_files(inputs, corner, sdc):
 
 
 # SESSIONS
+def spef_divider(path):
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            found = re.match(r"^\*DIVIDER\s+(\S)", line)
+            if found:
+                return found.group(1)
+            if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+                break
+    return "/"
+
+
+def plain_names(netlist, spef, folder):
+    """Copies of a netlist and its SPEF with every slash inside a name turned into a double underscore.
+
+    A layout exported with its module hierarchy names some nets and cells with a slash, and its SPEF
+    then takes | as the divider. The SPEF reader looks such a name up as a path through instances,
+    so the nets were left without parasitics. Only a SPEF whose divider is not a slash is rewritten."""
+    if spef_divider(spef) == "/":
+        return netlist, spef
+    folder.mkdir(parents=True, exist_ok=True)
+    plain_netlist = folder / netlist.name
+    plain_spef = folder / spef.name
+    escaped = re.compile(r"\\\S+")
+    with open(netlist, errors="replace") as source, open(plain_netlist, "w") as target:
+        for line in source:
+            target.write(escaped.sub(lambda found: found.group(0).replace("/", "__"), line) if "/" in line else line)
+    with open(spef, errors="replace") as source, open(plain_spef, "w") as target:
+        for line in source:
+            target.write(line.replace("/", "__"))
+    return plain_netlist, plain_spef
+
+
 def tcl_list(items):
     return "[list " + " ".join("{" + str(item) + "}" for item in items) + "]"
 
@@ -134,6 +166,10 @@ def run_session(args, corner, mode, checks, clocks, sdc, inputs):
     missing = [str(path) for path in [*files.values(), sdc, *macro_libs] if not path.is_file()]
     if missing:
         raise CannotRun("missing input: " + ", ".join(missing))
+    files = dict(files)
+    for level in ("top", "partition"):
+        files[f"{level}_netlist"], files[f"{level}_spef"] = plain_names(
+            files[f"{level}_netlist"], files[f"{level}_spef"], args.build / "plain" / corner / level)
     settings = {"corner": corner, "mode": mode, "checks": tcl_list(checks), "clocks": int(clocks),
                 "libs": tcl_list(libs + macro_libs), "macros": tcl_list(macros), "top": TOP,
                 "partition_cell": PARTITION, "instances": tcl_list(partition_copies()),
