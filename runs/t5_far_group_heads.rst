@@ -51,3 +51,36 @@ The taps still arrive about 47 ps later on the global route than the clock stage
 placement estimate, which puts every M6 resistance on the tree's nets. The group means
 still spread over 38 ps, because a station group can only be delayed, never sped up,
 and station B of column 1 arrives 27 ps over the target with no delay buffer to remove.
+
+Detailed routing and final stage
+--------------------------------
+
+Detailed routing at eight threads ended without a marker after 28 passes in 53 minutes::
+
+   Number of violations: 23350, 8687, 7063, 1957, 1139, 860, ... 9, 7, 1, 1, 1, 1, 1, 1, 0
+
+The last marker was an M2 short in the allocator at the spine centre, between two
+signal nets, and it cleared on the 28th pass. ``check_antennas`` reported nothing.
+
+The final stage's first extraction lost the tree's parasitics. The clock tree stage
+names each buffer's output net after the buffer, and the SPEF reader took a node of
+such a net (``clock_tap_1:8``) for a pin of the instance::
+
+   [WARNING STA-1652] build/top/final/6_final.spef line 579724, pin clock_tap_1:8 not found.
+
+With 1,001 such warnings the taps read 142.3 ps at SS. The final stage now renames
+those nets with an ``_out`` suffix before it writes the database, and the warnings are
+gone.
+
+Extracted timing of the final stage (OpenRCX, one corner per session)::
+
+   corner slow   worst slack max -88.6   worst slack min -31.3   tns max -1170.1
+   corner fast   worst slack max 212.5   worst slack min -34.1
+
+On the routed wires the two halves of the H-tree differ. The taps of the west columns
+arrive at 383 to 386 ps at SS and those of the east columns at 351 to 354 ps, a spread
+of 34.2 ps against the 20 ps target, because the stage of ``clock_pair_west`` takes
+107.9 ps at SS against 76.2 ps for ``clock_pair_east``. The worst setup path runs from ``u_offset_allocator.read_macro[1]``
+on ``core_3`` to ``read_data[14]`` on ``core_2``, whose registers are clocked 142 ps
+apart on the routed tree. The head of ``core_3`` (a BUFx4, its group lying within 60 um
+of its node) takes 151.8 ps.

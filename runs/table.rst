@@ -86,3 +86,36 @@ placement is the placer's routability estimate, not a global route.
      - not reached
      - not recorded
      - t3_top_routing.rst
+   * - P4
+     - dispatch_partition
+     - f9eb7c1
+     - detailed route, GDS, sign-off run
+     - +12.9 (sign-off, extracted)
+     - 0
+     - -2.7 at FF on 2 endpoints (sign-off, extracted)
+     - none
+     - 0
+     - 6,764 with macros
+     - p4_partition_frozen_outline.rst
+   * - T4
+     - chimbote_a2a
+     - f9eb7c1
+     - detailed route, stopped at 257 markers once T5 had routed
+     - -31.3 after repair (global route)
+     - -65.1 (global route)
+     - -20.3 at SS, -15.8 at FF (global route)
+     - none
+     - 257 after 15 passes
+     - not recorded
+     - t4_top_routed.rst
+   * - T5
+     - chimbote_a2a
+     - f9eb7c1
+     - detailed route, GDS, sign-off run
+     - -88.6 (final stage, extracted)
+     - -1,170.1 (final stage)
+     - -31.3 at SS, -34.1 at FF (final stage)
+     - none
+     - 0
+     - 5,170 without partitions, macros and taps
+     - t5_far_group_heads.rst
