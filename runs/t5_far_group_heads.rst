@@ -84,3 +84,23 @@ of 34.2 ps against the 20 ps target, because the stage of ``clock_pair_west`` ta
 on ``core_3`` to ``read_data[14]`` on ``core_2``, whose registers are clocked 142 ps
 apart on the routed tree. The head of ``core_3`` (a BUFx4, its group lying within 60 um
 of its node) takes 151.8 ps.
+
+Repair on the routed database
+-----------------------------
+
+A repair stage on the routed database was tried and not kept. It routed the design
+globally in its own session for the incremental routes, read the extraction of the
+routed wires, and ran the slew, setup and hold repairs. The slew repair stopped on a
+buffer that the global route stage had added::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew18160/Y'
+   and net 'net18158' at grid (509295, 137085): found route to 1 pins, expected 105
+
+With that step skipped, the hold repair inserted 33 buffers. The stage then found no
+detailed wire on any of the 2,427 nets that it meant to route again::
+
+   ECO: 1341 cells new, moved or resized, 2427 nets to route again, 0 wires removed
+
+The session's own global route had most likely dropped the wires, so the router would
+have routed the whole top again. The attempt was stopped there, and the sign-off run
+below is on the database without it.

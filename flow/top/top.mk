@@ -127,9 +127,10 @@ top-route: $(TOP_BUILD)/route/5_2_route.odb
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/route/5_2_route.odb flow/top/final.tcl flow/top/clock_figures.tcl
 	$(call top_step,final)
 
-$(TOP_BUILD)/final/6_final.png: $(TOP_BUILD)/final/6_final.odb flow/top/routed_picture.tcl
-	PICTURE_ODB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash flow/top/routed_picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1
+# The picture is drawn from the assembled GDS, since OpenROAD's offscreen view of
+# the whole die showed only the instance outlines.
+$(TOP_BUILD)/final/6_final.png: $(TOP_BUILD)/final/6_final.gds flow/top/gds_picture.py
+	klayout -zz -rd gds=$(abspath $<) -rd png=$(abspath $@) -r flow/top/gds_picture.py > $(TOP_BUILD)/final/picture.log 2>&1
 	@test -s $@ || { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
 
 # ASSEMBLED GDS
