@@ -1,8 +1,7 @@
-The figures come from the runs named in the last column (see Runs). Partition timing
-after routing is the sign-off command's, with extracted parasitics at SS and FF. Top
-timing is at placement or global route with estimated wires. Every path through an SRAM
-uses its typical-only Liberty with a 10% derate, so those paths are estimates. A target
-with no figure has not been measured yet.
+The figures come from the runs named in the last column (see Runs). Timing after
+routing is the sign-off command's or the flat timing script's, with extracted parasitics
+at SS and FF. Every path through an SRAM uses its typical-only Liberty with a 10% derate,
+so those paths are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -21,68 +20,69 @@ with no figure has not been measured yet.
      - bench ``test=single_destination``, ``test=four_destinations``
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
-     - setup +17.0 ps, hold +1.1 ps (36 of 36 slack items)
-     - P3, sign-off
-   * - Top setup at SS
-     - 35 ps uncertainty
-     - -44.3 ps at global route, all on ``scan_out[0..7]`` in ``func``
-     - T3
-   * - Top hold at FF
-     - 10 ps uncertainty
-     - -57.9 ps at global route, not repaired
-     - T3
+     - setup +12.9 ps, hold -2.7 ps at FF on 2 endpoints
+     - P4, sign-off
+   * - Top setup and hold, both modes, SS, TT and FF
+     - 35 ps and 10 ps uncertainty
+     - setup -88.6 ps on 36 endpoints, hold -31.3 ps at SS, -36.9 ps at FF on 421
+       endpoints
+     - T5, sign-off
    * - Flat setup and hold across both levels
      - as above
-     - not run (no routed top)
-     -
+     - setup -88.6 ps at SS, hold -32.8 ps at SS and -35.6 ps at FF on 153 endpoints
+     - T5 and P4, flat timing script
    * - Partition utilization
      - 54%
-     - 51.93% routed (outline since frozen for 53.8%)
-     - P3, utilization script
+     - 53.75% of the 12,717 um2 core
+     - P4, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T2, channel script
+     - T5, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 7.99%, top 21.22% (placed), flat 9.22%
-     - P3, T2, SLVT script
+     - partition 8.00%, top 19.29%, flat 9.15%
+     - P4, T5, SLVT script
    * - Hold buffers
      - under 8% of cell area
-     - partition 4.96%, top 3.38%, flat 4.79%
-     - P3, T3, hold-buffer script
+     - partition 4.86%, top 3.99%, flat 4.76%
+     - P4, T5, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - not measured flat. Taps 295.7 ps (T2, estimate) plus the partition's mean 223.2 ps (P3) give about 519 ps
-     - T2, P3
+     - 752.2 ps flat at SS with OCV, latest at the counter macros
+     - T5 and P4, clock script
    * - Clock skew
      - at most 100 ps
-     - not measured flat. Partition alone 99 ps at the clock stage, top registers 66.6 ps
-     - P2, T2
+     - 228.0 ps flat at SS with OCV
+     - T5 and P4, clock script
    * - Tap arrivals
      - within 20 ps
-     - 2.2 ps at SS, 2.3 ps at FF (placement estimate)
-     - T2
+     - 36.2 ps flat at SS with OCV (34.2 ps in the final stage's table)
+     - T5, clock script
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.44% (7.839 mW idle, 105.320 mW full load, flat at SS, macros left out)
-     - P3, T3, idle power script
+     - 7.82% (7.913 mW idle, 101.140 mW full load, flat at SS, macros left out)
+     - P4, T5, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
-     - partition 0.551% (VDD) and 0.549% (VSS); top not run
-     - P3, sign-off
+     - partition 0.502% (VDD) and 0.48% (VSS); top 6.28% (VDD) and 5.18% (VSS)
+     - P4, T5, sign-off
+   * - Slew
+     - 320 ps
+     - partition met (worst 262.7 ps at SS); top 1,139 pins over at SS, up to 480 ps
+     - P4, T5, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
-     - 80.6 ps on 45 of 5,448 pins
-     - P3, sign-off
+     - 53.6 ps
+     - P4, sign-off
    * - Partition power on the workload
      - none
-     - 31.11 mW (SS, macros by Liberty only)
-     - P3, sign-off
+     - 31.09 mW (SS, macros by Liberty only)
+     - P4, sign-off
    * - Partition cells at synthesis
      - 66,000 (1.5 x 44,000)
-     - 36,141
-     - P2
+     - 36,133
+     - P4
    * - Top cells at synthesis
      - 48,000 (1.5 x 32,000)
      - 15,924 without the partitions
