@@ -234,6 +234,12 @@ Partition layout
 
 In the partition's own coordinates the units follow the record's path.
 
+.. image:: images/partition_routed.png
+   :width: 450
+   :alt: routed partition with the table column in the north-west corner and the four banks across the middle
+
+The picture shows the routed partition of run P4 without its lowest two metal layers.
+
 * The four table macros stand in a column near the ``rx`` pins in the north-west
   corner, with their pin edges facing east towards the lookup and merge logic.
   The kit's macros have all pins on their west edge in R0, so the tables are
