@@ -104,3 +104,52 @@ detailed wire on any of the 2,427 nets that it meant to route again::
 The session's own global route had most likely dropped the wires, so the router would
 have routed the whole top again. The attempt was stopped there, and the sign-off run
 below is on the database without it.
+
+Sign-off run
+------------
+
+The whole run of the sign-off command on this database took 47 minutes at eight jobs,
+43 of them in DRC. It passed 23 checks, among them equivalence, gate-level simulation,
+crossings, DRC (no marker outside the rules that stock blocks break too), LVS, routing
+and the supply grid, and failed six::
+
+   fail setup/func/SS: -0.088566 ns (at least 0), u_offset_allocator.read_macro[1]$_SDFFE_PP0P_/QN to u_offset_allocator.read_data[14]$_SDFFE_PP0P_/D; 36 of 17166 endpoints miss
+   fail hold/func/FF: -0.036867 ns (at least 0), scan_in[7] to u_partition_4/scan_in[3]; 421 of 17166 endpoints miss
+   fail slew/func/SS: 1139 pins over; worst _19055_/A 0.4804 ns (at most 0.32)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[8], scan_out[9]
+   fail port_skew/func/SS/core_clk: 0.11455 ns (at most 0.0588), u_offset_allocator.prefix[380]$_SDFF_PP0_/CLK at 0.4932, mean 0.6077
+   fail drop/VDD: 6.2811 % (at most 2), 44 mV at u_offset_allocator.u_counter_ram_6.u_macro (339.412, 119.76)
+   fail dispatch_partition: build/signoff/dispatch_partition/report.json says FAIL
+   error run: runs/signoff.csv has no row for chimbote_a2a
+
+The first start of the run was stopped after a minute, because the grid check found no
+feed point for the top's supplies. The power stage writes the bump points, and the
+top's configuration now includes them. The record check had no figures to compare
+with, and the run's figures have since been added to ``runs/signoff.csv``; that check
+has not run again. The mutant draw stays at 23 of 30, as listed.
+
+Flat timing
+-----------
+
+The flat timing script first failed on this run's extraction, because the top's SPEF
+names some nets with a slash under the divider ``|``, and the reader left 14,384 top
+nets without parasitics. The script now rewrites those names in copies of the netlist
+and SPEF. Its result, with both levels' final netlists and extracted parasitics::
+
+   corner mode   setup WNS   setup TNS   fail  hold WNS   hold TNS   fail unannot
+   SS     func       -88.6     -1170.1     36     -32.8     -493.5     34       0
+   SS     shift      777.6         0.0      0     -32.8     -493.5     34       0
+   FF     func           -           -      -     -35.6    -1998.8    153       0
+   FF     shift          -           -      -     -35.6    -1998.8    153       0
+
+   FAIL insertion 752.2 ps over 595
+   FAIL skew 228.0 ps over 100
+   FAIL tap spread 36.2 ps over 20
+
+Not done
+--------
+
+* No repair on the routed database is in the flow, so slew, hold and the clock
+  balance stay as the global route left them.
+* The top's IR drop has not been analysed beyond the sign-off run's worst points at
+  the counter macros.
