@@ -108,8 +108,8 @@ below is on the database without it.
 Sign-off run
 ------------
 
-The whole run of the sign-off command on this database took 47 minutes at eight jobs,
-43 of them in DRC. It passed 23 checks, among them equivalence, gate-level simulation,
+The whole run of the sign-off command on this database took 43 minutes at eight jobs,
+nearly all of it in DRC. It passed 23 checks, among them equivalence, gate-level simulation,
 crossings, DRC (no marker outside the rules that stock blocks break too), LVS, routing
 and the supply grid, and failed six::
 
