@@ -151,5 +151,8 @@ Not done
 
 * No repair on the routed database is in the flow, so slew, hold and the clock
   balance stay as the global route left them.
-* The top's IR drop has not been analysed beyond the sign-off run's worst points at
-  the counter macros.
+* The top's IR drop was read only from the sign-off run's voltage table. The counter
+  macros sit lowest (656 mV on VDD against 700 mV), but the partitions' own supply pins
+  already lose 32.5 mV (4.6%), so the whole path from the M9 bumps down to M6 carries
+  too much resistance for the 303 mW of the design, not only the spine. No change to
+  the grid has been tried.
