@@ -1,5 +1,5 @@
-# The power stage of the flow writes the bump feed points on M9 for the drop analysis
-include = ["signoff/chimbote_a2a.limits.toml", "build/top/power_sources.toml"]
+# The bump feed points on M9 for the drop analysis, as the top's power stage writes them
+include = ["signoff/chimbote_a2a.limits.toml", "signoff/chimbote_a2a.sources.toml"]
 design = "design.json"
 patience = 4
 

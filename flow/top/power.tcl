@@ -105,6 +105,7 @@ for {set i 0} {$i < $columns} {incr i} {
   }
 }
 set out [open build/top/power_sources.toml w]
+puts $out "# Written by the top's power stage (flow/top/power.tcl); the sign-off configuration includes a copy"
 puts $out "\[power\]"
 foreach net {VDD VSS} {
   puts $out "sources.$net = \["

@@ -58,8 +58,12 @@ $(TOP_BUILD)/floorplan/2_2_pins.odb: $(TOP_BUILD)/floorplan/2_1_floorplan.odb fl
 $(TOP_BUILD)/floorplan/2_3_macros.odb: $(TOP_BUILD)/floorplan/2_2_pins.odb flow/top/macros.tcl
 	$(call top_stage,macros)
 
+# The bump points that sign-off reads are committed beside its configuration,
+# and the stage stops when the floorplan has moved them.
 $(TOP_BUILD)/floorplan/2_4_power.odb: $(TOP_BUILD)/floorplan/2_3_macros.odb flow/top/power.tcl
 	$(call top_stage,power)
+	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/chimbote_a2a.sources.toml \
+	  || { echo "the bump points moved: copy $(TOP_BUILD)/power_sources.toml to signoff/chimbote_a2a.sources.toml"; exit 1; }
 
 top-floorplan: $(TOP_BUILD)/floorplan/2_4_power.odb
 
