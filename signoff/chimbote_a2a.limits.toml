@@ -57,3 +57,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sustained_tokens_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: four partitions of 134.136 um, three 10 um channels and two
+# 5 um margins wide (576.72 um); two partitions of 96.66 um, the 76.68 um spine and the two
+# port-buffer strips high (281.07 um).
+[[goal]]
+figure = "die_area_um2"
+max = 162100

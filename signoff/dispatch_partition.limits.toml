@@ -24,3 +24,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: core 133.056 x 95.58 um from the routed partition's cell and
+# macro area at 54% utilization, with a 0.54 um margin (134.136 x 96.66 um).
+[[goal]]
+figure = "die_area_um2"
+max = 12966
