@@ -692,15 +692,20 @@ partition where it stands, through the top. Its runs are these.
    * - ``test=errors``
      - invalid entries, ranks of ``DESTINATIONS`` or more, excess ranks, empty tokens
    * - ``test=context``
-     - context switch and context reset in mid-traffic
+     - context switch and context reset in mid-traffic, then five commands back to
+       back in traffic, each request raised in the first ``reg_clk`` cycle after the
+       previous ``reg_ack`` falls
    * - ``test=core_reset``
      - core reset alone in mid-traffic, with a register read in progress, and an
-       access in the first cycle after it ends
+       access in the first cycle after it ends; a context switch raised in the first
+       ``reg_clk`` cycle after a short core reset, carried out after the counter
+       sweep while every port offers records from the first cycle
    * - ``test=register_reset``
      - register reset alone during a context command, and an access in the first
        cycle after it ends
    * - ``test=timeout``
-     - sparse traffic at short legal ``TIMEOUT``, reservations around the timeout
+     - sparse traffic at short legal ``TIMEOUT``, reservations around the timeout,
+       and isolated lone descriptors at ``TIMEOUT`` 128, 300 and 1023
    * - ``test=register_map``
      - every register, reset values, unmapped addresses, the ``TIMEOUT`` floor
    * - ``test=table_race``
@@ -709,3 +714,29 @@ partition where it stands, through the top. Its runs are these.
 The scoreboard checks that every (token, kept rank) pair yields exactly one
 descriptor, and that per context and destination the offsets are exactly 0 to N - 1,
 each once.
+
+A lone descriptor must leave between ``TIMEOUT`` and ``TIMEOUT`` + 64 cycles after its
+record was accepted, as Egress states. This document gives no age tick and no
+pipeline latency, so the bench cannot bound a lone descriptor more tightly from it.
+It adds one rule from the coalescer's own description, whose age counts in ticks of
+8 cycles (``TIMEOUT`` bits 2 to 0 unused): a descriptor that is alone in its
+partition from acceptance to ``tx_valid`` waits for no landing, full region or
+round-robin, so its latency past 8 x floor(``TIMEOUT`` / 8) can vary only with
+where its reservation falls in the tick. All isolated lone descriptors of the
+``test=timeout`` run, at every ``TIMEOUT``, therefore lie within 8 cycles of each
+other past the whole ticks (the design gives 15 to 21). A fault that shifts
+every timeout by the same whole tick still passes, because only the 64-cycle
+bound fixes the latency absolutely.
+
+Whether the root clock gate closes is not visible at the ports, because the
+partitions' own gates already drop ``rx_ready`` when idle. The bench therefore has
+a probe of the root gate wrapper (``u_root_clock.u_root_gate``), built only by hand
+with ``+define+ROOT_GATE_PROBE``: it checks the gate's enable against Idle and
+Resets (open during the core reset and for the reset pipeline and counter sweep
+after it, whenever a ``tx_valid`` is high or records are in flight, and for 16
+cycles after any activity at the ports; closed once everything has been idle for
+the 16 cycles plus 8 cycles of enable latency, with no edge of the gated clock).
+``+root_gate_force=open`` or ``+root_gate_force=closed`` forces the enable to show
+the check failing. No run of ``design.json`` carries it: sign-off forbids a bench
+that reaches inside the design, and the mutant and gate-level runs simulate a flat
+netlist in which that instance path does not exist.

@@ -24,6 +24,7 @@ module chimbote_a2a_tb;
   localparam int TIMEOUT_RESET = 256;
   localparam int TIMEOUT_FLOOR = 128;
   localparam int TIMEOUT_SLACK = 64;
+  localparam int AGE_TICK = 8;              // cycles per tick of a region's age (TIMEOUT bits 2..0 unused)
   localparam real REGISTER_PERIOD_NS = 10.0;
   localparam real EDGE_LEAD_NS = 0.02;      // a reset input falling this long before a clock edge
 
@@ -448,6 +449,10 @@ module chimbote_a2a_tb;
   bit lone_watch;
   int lone_shortest;
   int lone_longest;
+  bit isolated_watch;
+  int isolated_count;
+  int isolated_lowest;   // latency past AGE_TICK * floor(TIMEOUT / AGE_TICK)
+  int isolated_highest;
   int placed_at_ack;
   int race_choices [2];
 
@@ -635,6 +640,25 @@ module chimbote_a2a_tb;
     return (previous_timeout < timeout_value) ? previous_timeout : timeout_value;
   endfunction
 
+  // An isolated lone descriptor (alone in its partition from acceptance to tx_valid) has no
+  // landing, full region or round-robin to wait for, so its latency past the whole ticks of
+  // TIMEOUT varies only with where its reservation falls in the 8-cycle age tick.
+  function automatic void note_isolated(input int port, input int count, input int latency);
+    int past;
+    if (count != 1) begin
+      fail($sformatf("port %0d isolated record left in a beat of %0d", port, count));
+      return;
+    end
+    past = latency - AGE_TICK * (timeout_value / AGE_TICK);
+    isolated_count++;
+    isolated_lowest = (past < isolated_lowest) ? past : isolated_lowest;
+    isolated_highest = (past > isolated_highest) ? past : isolated_highest;
+    if (isolated_highest - isolated_lowest >= AGE_TICK) begin
+      fail($sformatf("port %0d isolated lone descriptor left %0d cycles after acceptance at TIMEOUT %0d: isolated ones span %0d to %0d cycles past the whole ticks, more than one tick",
+                     port, latency, timeout_value, isolated_lowest, isolated_highest));
+    end
+  endfunction
+
   function automatic void take_beat(input int port);
     int count;
     int dest;
@@ -673,6 +697,9 @@ module chimbote_a2a_tb;
         if (lone_watch && count == 1) begin
           lone_shortest = (latency < lone_shortest) ? latency : lone_shortest;
           lone_longest = (latency > lone_longest) ? latency : lone_longest;
+        end
+        if (isolated_watch) begin
+          note_isolated(port, count, latency);
         end
         if (latency_limit_on && latency > timeout_for(cycle - latency, 1'b1) + TIMEOUT_SLACK) begin
           fail($sformatf("port %0d token %0d dest %0d left %0d cycles after acceptance, TIMEOUT %0d",
@@ -833,6 +860,153 @@ module chimbote_a2a_tb;
     release_cycle = cycle;
   endfunction
 
+  // ROOT CLOCK GATE PROBE
+  // Built only with +define+ROOT_GATE_PROBE, by hand. It looks inside the design at the root gate
+  // wrapper, which the sign-off runs forbid (the bench must also run on the flat mutant netlist and
+  // on gate netlists, where that instance path does not exist), so no run of design.json has it.
+  // The rule is the specification's (Idle, and Chimbote-A2A clocking, Root clock gate): the gate is
+  // open while the core reset is asserted and for the reset pipeline and the counter sweep after it,
+  // whenever a tx_valid is high, while records are in flight, and for 16 cycles after any activity
+  // at the ports; once everything has been idle for the 16 cycles plus the enable's latency it is
+  // closed, and its clock stands still. +root_gate_force=open or =closed forces the enable to show
+  // that the check fails.
+`ifdef ROOT_GATE_PROBE
+  localparam int GATE_IDLE_CYCLES = 16;     // idle cycles before the gate may close
+  localparam int GATE_ENABLE_LATENCY = 8;   // busy flags through station A, samples and the enable register
+  localparam int GATE_WAKE_CYCLES = 4;      // rx_valid through its sample to the enable register
+  localparam int GATE_RESET_ENTRY = 3;      // rst_n through its capture and retiming flops
+  localparam int GATE_HISTORY = GATE_IDLE_CYCLES + 1;
+
+  wire probe_gate_enable = dut.u_root_clock.u_root_gate.enable;
+  wire probe_gated_clk = dut.u_root_clock.u_root_gate.gated_clk;
+
+  int gate_edges;
+  int gate_edges_seen;
+  int gate_reset_low;
+  logic [GATE_HISTORY-1:0] gate_port_history;
+  logic [GATE_HISTORY-1:0] gate_ack_history;
+  int gate_idle_streak;
+  bit gate_enable_before;
+  int gate_open_checks;
+  int gate_close_checks;
+  int gate_close_cycles;
+  int gate_longest_close;
+  int gate_failures;
+  string gate_force;
+
+  initial begin
+    gate_edges = 0;
+    gate_edges_seen = 0;
+    gate_reset_low = 0;
+    gate_port_history = '0;
+    gate_ack_history = '0;
+    gate_idle_streak = 0;
+    gate_enable_before = 1'b1;
+    gate_open_checks = 0;
+    gate_close_checks = 0;
+    gate_close_cycles = 0;
+    gate_longest_close = 0;
+    gate_failures = 0;
+    if ($value$plusargs("root_gate_force=%s", gate_force)) begin
+      // after the first reset and the table load, so that the failure comes from the rule
+      wait (monitor_on);
+      #5000;
+      $display("root gate probe: enable forced %s from %.1f ns", gate_force, $realtime);
+      if (gate_force == "open") begin
+        force dut.u_root_clock.u_root_gate.enable = 1'b1;
+      end else begin
+        force dut.u_root_clock.u_root_gate.enable = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge probe_gated_clk) begin
+    gate_edges++;
+  end
+
+  function automatic void gate_fail(input string message);
+    gate_failures++;
+    if (gate_failures <= 3) begin
+      fail($sformatf("root gate: %s", message));
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  // Called at every falling clk edge before the drivers move, so rx_valid is what the last rising
+  // edge sampled and every output is what that edge produced.
+  function automatic void check_root_gate();
+    bit port_activity;
+    bit must_open;
+    bit idle;
+    string reason;
+    gate_reset_low = rst_n ? 0 : gate_reset_low + 1;
+    port_activity = (rx_valid != '0) || (tx_valid != '0);
+    gate_port_history = {gate_port_history[GATE_HISTORY-2:0], port_activity};
+    gate_ack_history = {gate_ack_history[GATE_HISTORY-2:0], reg_ack};
+
+    must_open = 1'b0;
+    reason = "";
+    if (!rst_n && gate_reset_low >= GATE_RESET_ENTRY) begin
+      must_open = 1'b1;
+      reason = "during the core reset";
+    end else if (rst_n && cycle - release_cycle <= SWEEP_CYCLES + GATE_IDLE_CYCLES) begin
+      must_open = 1'b1;
+      reason = "within the reset pipeline and counter sweep after the core reset";
+    end else if (tx_valid != '0) begin
+      must_open = 1'b1;
+      reason = $sformatf("with tx_valid %b high", tx_valid);
+    end else if (outstanding != 0 && monitor_on) begin
+      must_open = 1'b1;
+      reason = $sformatf("with %0d records in flight", outstanding);
+    end else if (gate_port_history[GATE_IDLE_CYCLES:GATE_WAKE_CYCLES] != '0) begin
+      must_open = 1'b1;
+      reason = "within 16 cycles of rx_valid or tx_valid";
+    end else if (gate_ack_history[GATE_IDLE_CYCLES:GATE_WAKE_CYCLES] != '0) begin
+      must_open = 1'b1;
+      reason = "within 16 cycles of a register access";
+    end
+    if (must_open && test_mode == 1'b0) begin
+      gate_open_checks++;
+      if (!probe_gate_enable) begin
+        gate_fail($sformatf("enable low %s", reason));
+      end
+    end
+
+    idle = rst_n && reg_rst_n && monitor_on && !test_mode
+        && cycle - release_cycle > SWEEP_CYCLES + GATE_IDLE_CYCLES + GATE_ENABLE_LATENCY
+        && rx_valid == '0 && tx_valid == '0 && outstanding == 0 && !reg_req && !reg_ack;
+    gate_idle_streak = idle ? gate_idle_streak + 1 : 0;
+    if (!probe_gate_enable && gate_idle_streak > 0 && gate_close_cycles == 0) begin
+      gate_close_cycles = gate_idle_streak;
+      if (gate_idle_streak > gate_longest_close) begin
+        gate_longest_close = gate_idle_streak;
+      end
+    end
+    if (!idle) begin
+      gate_close_cycles = 0;
+    end
+    if (gate_idle_streak >= GATE_IDLE_CYCLES + GATE_ENABLE_LATENCY) begin
+      gate_close_checks++;
+      if (probe_gate_enable) begin
+        gate_fail($sformatf("enable still high after %0d idle cycles", gate_idle_streak));
+      end else if (!gate_enable_before && gate_edges != gate_edges_seen) begin
+        gate_fail($sformatf("gated clock ran %0d edges with the enable low", gate_edges - gate_edges_seen));
+      end
+    end
+    gate_enable_before = probe_gate_enable;
+    gate_edges_seen = gate_edges;
+  endfunction
+
+  function automatic void report_root_gate();
+    $display("root gate probe: %0d cycles checked open, %0d checked closed, closed at most %0d idle cycles after the ports went quiet",
+             gate_open_checks, gate_close_checks, gate_longest_close);
+    if (gate_close_checks == 0) begin
+      fail("root gate probe: no idle stretch long enough to check that the gate closes");
+    end
+  endfunction
+`endif
+
   // PORT DRIVERS AND MONITORS
 
   offer_mode_t offer_mode [PORTS];
@@ -862,6 +1036,9 @@ module chimbote_a2a_tb;
   // so transfers are decided here right after driving.
   always @(negedge clk) begin
     cycle++;
+`ifdef ROOT_GATE_PROBE
+    check_root_gate();
+`endif
 
     // no port transfers while the core is in reset
     if (!rst_n) begin
@@ -1756,6 +1933,28 @@ module chimbote_a2a_tb;
     wait_cycles(200 + $urandom_range(100));
   endtask
 
+  // Context commands back to back in traffic, each request raised in the first reg_clk cycle after
+  // the previous reg_ack has fallen, so every command reaches the command logic as soon after the
+  // previous one as the four-phase handshake allows. Each is carried out in order: records accepted
+  // before its pause complete under the context before it, records after it use the new context
+  // (cleared counters after a reset of the active one) from token index 0.
+  task automatic back_to_back_commands();
+    start_traffic(PATTERN_RANDOM);
+    wait_cycles(100);
+    context_command(ADDRESS_ACTIVE_CONTEXT, 12);
+    context_command(ADDRESS_CONTEXT_RESET, 12);
+    context_command(ADDRESS_ACTIVE_CONTEXT, 12);
+    context_command(ADDRESS_CONTEXT_RESET, 40);
+    context_command(ADDRESS_ACTIVE_CONTEXT, 0);
+    register_check(ADDRESS_ACTIVE_CONTEXT, 0, "ACTIVE_CONTEXT after commands back to back");
+    wait_cycles(50);
+    drain(timeout_value + 500);
+    for (int i = 0; i < 2; i++) begin
+      check_counter(12, $urandom_range(DESTINATIONS - 1));
+    end
+    check_counter(40, $urandom_range(DESTINATIONS - 1));
+  endtask
+
   task automatic run_context();
     load_tables(TABLE_RANDOM);
     set_timeout(TIMEOUT_FLOOR);
@@ -1768,6 +1967,7 @@ module chimbote_a2a_tb;
     command_in_traffic(ADDRESS_ACTIVE_CONTEXT, 0);
     command_in_traffic(ADDRESS_ACTIVE_CONTEXT, 7);
     drain(timeout_value + 500);
+    back_to_back_commands();
     for (int i = 0; i < 4; i++) begin
       check_counter(0, $urandom_range(DESTINATIONS - 1));
     end
@@ -1945,6 +2145,29 @@ module chimbote_a2a_tb;
     context_command(ADDRESS_ACTIVE_CONTEXT, 0);
   endtask
 
+  // A context switch raised in the first reg_clk cycle after a short core reset, while every port
+  // offers records from the first cycle. The request crosses into clk during the counter sweep and
+  // is carried out after the reset (interface, Resets): records accepted before its pause belong
+  // to context 0 and complete there, records after it use context 21 from token index 0, the first
+  // record is still taken within 128 cycles of the release, and reads right after the command's
+  // ack see the new context and the TIMEOUT of reset.
+  task automatic command_during_sweep();
+    start_traffic(PATTERN_RANDOM);
+    wait_cycles(40);
+    core_reset(RESET_MINIMUM_CYCLES, FALL_MID_CYCLE);
+    context_command(ADDRESS_ACTIVE_CONTEXT, 21);
+    $display("switch raised in the counter sweep: acknowledged %0d cycles after the release, %0d records before its pause, first record %0d cycles after the release",
+             access_ack_cycle - release_cycle, window_old_records,
+             (first_accept_cycle < 0) ? -1 : first_accept_cycle - release_cycle);
+    register_check(ADDRESS_ACTIVE_CONTEXT, 21, "ACTIVE_CONTEXT after a switch raised in the counter sweep");
+    register_check(ADDRESS_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after a switch raised in the counter sweep");
+    wait_cycles(100);
+    drain(timeout_value + 500);
+    check_counter(21, $urandom_range(DESTINATIONS - 1));
+    check_offsets();
+    context_command(ADDRESS_ACTIVE_CONTEXT, 0);
+  endtask
+
   task automatic run_core_reset();
     bit early;
     int resets;
@@ -2015,6 +2238,7 @@ module chimbote_a2a_tb;
     held_ack_across_core_reset(FALL_BEFORE_REG_CLK);
     wait_cycles(200);
     drain(timeout_value + 500);
+    command_during_sweep();
     status_depth = 1;
   endtask
 
@@ -2214,6 +2438,21 @@ module chimbote_a2a_tb;
              lone_shortest, lone_longest);
   endtask
 
+  // One record of one rank on every port, a cycle apart, each alone in its partition until it has
+  // left. With every port idle before, the partitions' clock gates have closed at different tick
+  // phases, so the reservations fall at different points of the tick.
+  task automatic isolated_lone(input int value);
+    set_timeout(value);
+    wait_cycles(64);
+    isolated_watch = 1'b1;
+    for (int port = 0; port < port_total; port++) begin
+      offer_record(port, row_record((3 * port + value) % DESTINATIONS));
+      wait_cycles(1 + port % 3);
+    end
+    drain(value + 300);
+    isolated_watch = 1'b0;
+  endtask
+
   task automatic run_timeout();
     load_tables(TABLE_ROW_RANK);
     register_write(ADDRESS_TIMEOUT, 5);
@@ -2234,6 +2473,19 @@ module chimbote_a2a_tb;
     lone_sweep(TIMEOUT_FLOOR);
     lone_sweep(200);
     lone_sweep(1023);
+
+    // isolated lone descriptors: at every TIMEOUT within one tick of each other past the whole ticks
+    isolated_count = 0;
+    isolated_lowest = 32'h7fff_ffff;
+    isolated_highest = -1;
+    isolated_lone(TIMEOUT_FLOOR);
+    isolated_lone(300);
+    isolated_lone(1023);
+    $display("isolated lone descriptors: %0d, left %0d to %0d cycles past the whole ticks of TIMEOUT",
+             isolated_count, isolated_lowest, isolated_highest);
+    if (isolated_count < 3 * port_total) begin
+      fail($sformatf("%0d isolated lone descriptors seen, expected %0d", isolated_count, 3 * port_total));
+    end
     latency_limit_on = 1'b0;
     status_depth = 1;
   endtask
@@ -2483,6 +2735,10 @@ module chimbote_a2a_tb;
     lone_watch = 1'b0;
     lone_shortest = 0;
     lone_longest = -1;
+    isolated_watch = 1'b0;
+    isolated_count = 0;
+    isolated_lowest = 32'h7fff_ffff;
+    isolated_highest = -1;
     output_changes = 0;
     clk_rise_time = -1.0;
     reg_clk_rise_time = -1.0;
@@ -2581,6 +2837,9 @@ module chimbote_a2a_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_check();
+`ifdef ROOT_GATE_PROBE
+    report_root_gate();
+`endif
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   end
