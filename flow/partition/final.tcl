@@ -1,6 +1,6 @@
 source flow/partition/settings.tcl
 set_thread_count $thread_count
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set liberty_macros [list $table_master $bank_master]
 source flow/common/liberty.tcl
 source $platform/setRC.tcl

@@ -34,8 +34,8 @@ endef
 # SYNTHESIS
 partition-synth: $(PARTITION_BUILD)/synth/1_synth.v
 
-$(PARTITION_BUILD)/synth/1_synth.odb: $(PARTITION_RTL) $(PARTITION_DESIGN_JSON) $(PARTITION_SDC) \
-  flow/partition/config.mk flow/common/synth_clock_gates.tcl
+$(PARTITION_BUILD)/synth/1_synth.odb: $(call signature,partition_synth,$(PARTITION_RTL) $(PARTITION_DESIGN_JSON) \
+  $(PARTITION_SDC) flow/partition/config.mk flow/common/synth_clock_gates.tcl,DONT_USE_CELLS=$(PARTITION_DONT_USE))
 	@mkdir -p $(PARTITION_BUILD)/logs
 	$(PARTITION_ORFS) clean_synth
 	/usr/bin/time -f '%e s' -o $(PARTITION_BUILD)/logs/synth.time $(PARTITION_ORFS) synth
@@ -46,61 +46,79 @@ $(PARTITION_BUILD)/synth/1_synth.v: $(PARTITION_BUILD)/synth/1_synth.odb
 # FLOORPLAN
 partition-floorplan: $(PARTITION_BUILD)/2_5_scan.odb
 
-$(PARTITION_BUILD)/2_1_floorplan.odb: $(PARTITION_BUILD)/synth/1_synth.odb flow/partition/floorplan.tcl \
-  $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/2_1_floorplan.odb: $(PARTITION_BUILD)/synth/1_synth.odb \
+  $(call signature,partition_floorplan,flow/partition/floorplan.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,floorplan)
 
-$(PARTITION_BUILD)/2_2_pins.odb: $(PARTITION_BUILD)/2_1_floorplan.odb flow/partition/pins.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/2_2_pins.odb: $(PARTITION_BUILD)/2_1_floorplan.odb \
+  $(call signature,partition_pins,flow/partition/pins.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,pins)
 
-$(PARTITION_BUILD)/2_3_macros.odb: $(PARTITION_BUILD)/2_2_pins.odb flow/partition/macros.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/2_3_macros.odb: $(PARTITION_BUILD)/2_2_pins.odb \
+  $(call signature,partition_macros,flow/partition/macros.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,macros)
 
-$(PARTITION_BUILD)/2_4_power.odb: $(PARTITION_BUILD)/2_3_macros.odb flow/partition/power.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/2_4_power.odb: $(PARTITION_BUILD)/2_3_macros.odb \
+  $(call signature,partition_power,flow/partition/power.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,power)
 
-$(PARTITION_BUILD)/2_5_scan.odb: $(PARTITION_BUILD)/2_4_power.odb flow/partition/scan_swap.tcl \
-  flow/common/scan_chains.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/2_5_scan.odb: $(PARTITION_BUILD)/2_4_power.odb \
+  $(call signature,partition_scan,flow/partition/scan_swap.tcl flow/common/scan_chains.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,scan_swap)
 
 # PLACEMENT
 partition-place: $(PARTITION_BUILD)/3_place.odb
 
-$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/2_5_scan.odb flow/partition/place.tcl $(PARTITION_SDC) \
-  flow/common/scan_chains.tcl flow/common/liberty.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/3_place.odb: $(PARTITION_BUILD)/2_5_scan.odb \
+  $(call signature,partition_place,flow/partition/place.tcl $(PARTITION_SDC) flow/common/scan_chains.tcl \
+  flow/common/liberty.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,place)
 
 # CLOCK TREE
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 
-$(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/3_place.odb flow/partition/cts.tcl $(PARTITION_SDC) \
-  flow/common/liberty.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/4_cts.odb: $(PARTITION_BUILD)/3_place.odb \
+  $(call signature,partition_cts,flow/partition/cts.tcl $(PARTITION_SDC) flow/common/liberty.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,cts)
 
 # ROUTING
-partition-route: $(PARTITION_BUILD)/5_2_route.odb
+partition-route: $(PARTITION_BUILD)/5_3_eco.odb
 
-$(PARTITION_BUILD)/5_1_grt.odb: $(PARTITION_BUILD)/4_cts.odb flow/partition/global_route.tcl $(PARTITION_SDC) \
-  flow/common/liberty.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/5_1_grt.odb: $(PARTITION_BUILD)/4_cts.odb \
+  $(call signature,partition_global_route,flow/partition/global_route.tcl $(PARTITION_SDC) flow/common/liberty.tcl \
+  $(PARTITION_SETTINGS))
 	$(call partition_stage,global_route)
 
-$(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb flow/partition/detail_route.tcl $(PARTITION_SETTINGS)
+$(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb \
+  $(call signature,partition_detail_route,flow/partition/detail_route.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,detail_route)
 
 # FILL, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow's own klayout step from the final DEF.
 partition-final: $(PARTITION_BUILD)/final/6_final.gds $(PARTITION_BUILD)/synth/1_synth.v
 
-$(PARTITION_BUILD)/final/6_final.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/final.tcl $(PARTITION_SETTINGS)
+# ECO
+# Slew, setup and hold repair on the extracted parasitics of the routed partition. Extraction runs
+# in a session of its own, and only the nets that the repair changes are routed again.
+$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb \
+  $(call signature,partition_eco,flow/partition/eco.tcl flow/partition/eco_extract.tcl $(PARTITION_SDC) \
+  flow/common/liberty.tcl $(PARTITION_SETTINGS))
+	$(call partition_stage,eco_extract)
+	$(call partition_stage,eco)
+
+$(PARTITION_BUILD)/final/6_final.odb: $(PARTITION_BUILD)/5_3_eco.odb \
+  $(call signature,partition_final,flow/partition/final.tcl flow/common/liberty.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,final)
 
-$(PARTITION_BUILD)/final/6_final.gds: $(PARTITION_BUILD)/final/6_final.odb
+$(PARTITION_BUILD)/final/6_final.gds: $(PARTITION_BUILD)/final/6_final.odb \
+  $(call signature,partition_gds,flow/partition/config.mk)
 	$(PARTITION_ORFS) RESULTS_DIR=$(PARTITION_BUILD)/final LOG_DIR=$(PARTITION_BUILD)/logs \
 	  do-gds > $(PARTITION_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(PARTITION_BUILD)/logs/gds.log; exit 1; }
 
 partition-picture: $(PARTITION_BUILD)/images/place.png
 
-$(PARTITION_BUILD)/images/place.png: $(PARTITION_BUILD)/3_place.odb flow/common/snapshot.tcl
+$(PARTITION_BUILD)/images/place.png: $(PARTITION_BUILD)/3_place.odb \
+  $(call signature,partition_picture,flow/common/snapshot.tcl)
 	@mkdir -p $(dir $@)
 	SNAPSHOT_ODB=$< SNAPSHOT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/common/snapshot.tcl > $(PARTITION_BUILD)/logs/picture.log 2>&1
@@ -109,7 +127,8 @@ $(PARTITION_BUILD)/images/place.png: $(PARTITION_BUILD)/3_place.odb flow/common/
 # The routed picture in doc/images is a copy of this one
 partition-picture-routed: $(PARTITION_BUILD)/images/routed.png
 
-$(PARTITION_BUILD)/images/routed.png: $(PARTITION_BUILD)/final/6_final.odb flow/common/snapshot.tcl
+$(PARTITION_BUILD)/images/routed.png: $(PARTITION_BUILD)/final/6_final.odb \
+  $(call signature,partition_picture_routed,flow/common/snapshot.tcl)
 	@mkdir -p $(dir $@)
 	SNAPSHOT_ODB=$< SNAPSHOT_PNG=$@ SNAPSHOT_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/common/snapshot.tcl > $(PARTITION_BUILD)/logs/picture_routed.log 2>&1

@@ -49,7 +49,9 @@ set tap_distance 25
 set rail_pitch 0.54
 set strap_width_m5 0.12
 set strap_spacing_m5 0.072
-set strap_pitch_m5 5.4
+# The drop was 0.502% against 0.5% at 5.4 um (run P4), and an estimate on that database put
+# 4.32 um at 58% of the drop of 5.4 um.
+set strap_pitch_m5 4.32
 set strap_offset_m5 0.3
 set strap_width_m6 0.288
 set strap_spacing_m6 0.096

@@ -112,6 +112,9 @@ proc find_branches {} {
     }
     set head [$block findNet clock_${group}_head]
     if {$head eq "NULL"} {
+      set head [$block findNet clock_${group}_head_out]
+    }
+    if {$head eq "NULL"} {
       error "group $group has a leaf buffer but no head net"
     }
     set leaf [[$inst findITerm Y] getNet]
@@ -130,11 +133,14 @@ proc find_branches {} {
 # from) the front of its chain. The delay of one buffer is measured on each
 # group's own chain, so a group ends within half a buffer (about 12 ps) of
 # the target. On a global route, each pass's new nets are routed before the
-# next measurement.
+# next measurement. On extracted parasitics nothing is estimated, and the
+# short nets of new delay buffers count as having no wire.
 proc balance_groups {taps insertion passes parasitics} {
   upvar #0 branches branches
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics -$parasitics
+    }
     sta::worst_slack_cmd max
     set tap_values {}
     foreach tap $taps {

@@ -28,7 +28,14 @@ set head_master BUFx4_ASAP7_75t_R
 # head is a tree buffer.
 set far_head_distance 60.0
 set macro_master BUFx8_ASAP7_75t_R
-set segment_length 150.0
+# The trunk from the root gate to the die centre (about 290 um) is one
+# segment on the wide rule, which gives 25 ps of wire delay against a
+# buffer stage's 45 ps (run T5 had two segments of 145 um).
+set segment_length 300.0
+# The levels of the tree run in neighbouring gaps of the M6 straps, this far
+# apart. In run T5 the trunk and the west branches shared the centre line,
+# and the west branch took a detour.
+set trunk_offset 8.0
 set run_name $::env(TOP_RUN)
 
 # PARTITION INSERTION
@@ -57,7 +64,52 @@ if {$root_gate eq ""} {
 set gated_net [[$root_gate findITerm GCLK] getNet]
 set partitions [lsort -command compare_index [find_partitions]]
 lassign [spine_box] - spine_low - spine_high
-set centre_y [expr {($spine_low + $spine_high) / 2}]
+
+# Each drop runs on M7, and the trunk and branches on M6, in the middle of
+# the gap between two supply straps. In run T5 two drops lay on a strap's
+# edge, and the global router took them down to M3.
+proc strap_gap_centre {layer value} {
+  set vertical [expr {$layer eq "M7"}]
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          if {$vertical} {
+            lappend straps [list [to_um [$box xMin]] [to_um [$box xMax]]]
+          } else {
+            lappend straps [list [to_um [$box yMin]] [to_um [$box yMax]]]
+          }
+        }
+      }
+    }
+  }
+  set straps [lsort -real -unique -index 0 $straps]
+  set best ""
+  for {set k 1} {$k < [llength $straps]} {incr k} {
+    set gap_low [lindex $straps [expr {$k - 1}] 1]
+    set gap_high [lindex $straps $k 0]
+    set middle [expr {($gap_low + $gap_high) / 2}]
+    if {$gap_high - $gap_low > 2.0 && ($best eq "" || abs($middle - $value) < abs($best - $value))} {
+      set best $middle
+    }
+  }
+  if {$best eq ""} {
+    error "no $layer gap near $value"
+  }
+  return $best
+}
+
+# Each level runs in a gap of its own: the trunk one gap north of the centre
+# line, the first branch level on it, and the second level with the column
+# buffers one gap south. Where two levels shared a line, the global router
+# took half of one branch down to M4 on a trial of this tree.
+set centre_y [strap_gap_centre M6 [expr {($spine_low + $spine_high) / 2}]]
+set trunk_y [strap_gap_centre M6 [expr {$centre_y + $trunk_offset}]]
+set branch_y [strap_gap_centre M6 [expr {$centre_y - $trunk_offset}]]
+if {abs($trunk_y - $centre_y) < 1.0 || abs($branch_y - $centre_y) < 1.0} {
+  error "two levels of the tree share the M6 gap at y = $centre_y"
+}
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -107,7 +159,7 @@ foreach iterm [$gated_net getITerms] {
 # The core registers spread along the whole spine, so they are cut into
 # bands of one segment's half width, west to east, each with a leaf tree of
 # its own.
-set band_width [expr {$segment_length / 2}]
+set band_width 75.0
 foreach iterm $core_sinks {
   lassign [[$iterm getInst] getLocation] x
   dict lappend groups core_[expr {int([to_um $x] / $band_width)}] $iterm
@@ -121,7 +173,7 @@ foreach iterm [concat $free_sinks [$gated_net getITerms]] {
 
 # ROOT GATE AND TRUNK
 # The root gate sits beside the clk pin on the spine centre line. The trunk
-# runs east along the centre line to the die centre in equal segments.
+# runs east, one gap of the M6 straps north of that line, to the die centre.
 set pin_x [to_um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMax]]
 set root_x [expr {$pin_x + 2.5}]
 $root_gate setLocation [to_dbu $root_x] [to_dbu [snap $centre_y $row_height]]
@@ -129,20 +181,20 @@ $root_gate setPlacementStatus PLACED
 
 set column_x {}
 foreach column {0 1 2 3} {
-  lappend column_x [lindex [pin_centre [[lindex $partitions $column] findITerm clk]] 0]
+  lappend column_x [strap_gap_centre M7 [lindex [pin_centre [[lindex $partitions $column] findITerm clk]] 0]]
 }
 set pair_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
   [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
 
 set trunk_start [expr {$root_x + 2.0}]
-set net [add_buffer clock_trunk_0 $tree_master $trunk_start $centre_y $gated_net]
+set net [add_buffer clock_trunk_0 $tree_master $trunk_start $trunk_y $gated_net]
 set trunk_nets [list $gated_net $net]
 set trunk_x [list $trunk_start]
 set segments [expr {int(ceil(($centre_x - $trunk_start) / $segment_length))}]
 for {set k 1} {$k < $segments} {incr k} {
   set x [expr {$trunk_start + $k * ($centre_x - $trunk_start) / $segments}]
-  set net [add_buffer clock_trunk_$k $tree_master $x $centre_y $net]
+  set net [add_buffer clock_trunk_$k $tree_master $x $trunk_y $net]
   lappend trunk_nets $net
   lappend trunk_x $x
 }
@@ -157,24 +209,25 @@ set tree_nets [concat $trunk_nets [list $centre_net]]
 set column_nets {}
 foreach side {west east} pair [list 0 1] {
   set x_pair [lindex $pair_x $pair]
-  set pair_net [add_buffer clock_pair_$side $tree_master $x_pair $centre_y $centre_net]
+  set pair_net [add_buffer clock_pair_$side $tree_master $x_pair $branch_y $centre_net]
   lappend tree_nets $pair_net
   foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set column_net [add_buffer clock_column_$column $tree_master [lindex $column_x $column] $centre_y $pair_net]
+    set column_net [add_buffer clock_column_$column $tree_master [lindex $column_x $column] $branch_y $pair_net]
     lappend tree_nets $column_net
     dict set column_nets $column $column_net
   }
 }
 
 # DROPS AND TAPS
-# Each column centre drives a tap buffer at each of its two partition clock
-# pins, 1 um inside the spine, and the tap buffer drives the pin.
+# Each column centre drives a tap buffer for each of its two partition clock
+# pins, at the drop's x and 1 um inside the spine, and the tap buffer drives
+# the pin a few um away.
 set tap_nets {}
 foreach inst $partitions {
   set index [partition_index $inst]
   set column [expr {$index % 4}]
   set clock_pin [$inst findITerm clk]
-  lassign [pin_centre $clock_pin] x y
+  set x [lindex $column_x $column]
   set y [expr {$index < 4 ? $spine_high - 1.0 : $spine_low + 1.0}]
   set tap_net [add_buffer clock_tap_$index $tree_master $x $y [dict get $column_nets $column]]
   $clock_pin connect $tap_net
@@ -224,7 +277,7 @@ dict for {group iterms} $groups {
       incr k -1
     }
     set node [lindex $trunk_nets [expr {$k + 1}]]
-    set node_xy [list [expr {min($x, $centre_x)}] $centre_y]
+    set node_xy [list [expr {min($x, $centre_x)}] $trunk_y]
   } else {
     set node $clock_net
   }
@@ -258,8 +311,10 @@ foreach inst [$block getInsts] {
 }
 
 # NON-DEFAULT RULE
-# Double width and spacing on the trunk, branches and drops
-create_ndr -name clock_tree_rule -width {M6 0.064 M7 0.080} -spacing {M6 0.064 M7 0.080}
+# The trunk, branches and drops take the width table's 0.16 um step, five
+# times the minimum, at more than twice the minimum spacing. Their
+# resistance is 2.4 ohm/um on M6 against 5.9 at the doubled width of run T5.
+create_ndr -name clock_tree_rule -width {M6 0.16 M7 0.16} -spacing {M6 0.08 M7 0.08}
 set rule [$block findNonDefaultRule clock_tree_rule]
 foreach net $tree_nets {
   $net setNonDefaultRule $rule
@@ -340,6 +395,15 @@ optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations"
+}
+# FROZEN TREE
+# The tree's buffers keep their sites and cells from here on, since the
+# clock routing stage routes their nets ahead of every signal.
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk_\d+|centre|pair_\w+|column_\d+|tap_\d+)$} [$inst getName]] || $inst eq $root_gate} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
 }
 write_db build/top/cts/4_2_cts.odb
 

@@ -3,7 +3,7 @@ source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
 source flow/top/balance.tcl
-read_db build/top/hold/4_4_neighbours.odb
+read_db build/top/route/4_5_clock_route.odb
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the spine, channels and strips; the ring in
 # the core margin reaches the rows of the narrow strips. M6 straps are
-# sparse because the spine's wires cross on M4 and M6.
+# sparse because the spine's wires cross on M4 and M6. M8 and M9 spread each
+# bump's 9 mA, so they take the kit's widest strap (2 um, the M9 width limit
+# of the rule deck) at the spacing that width needs, a third of each layer
+# per net.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {M5 M6} -widths {0.504 0.544} -spacings {0.096} -core_offsets {0.3}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
@@ -23,8 +26,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 18.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,16 +36,27 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# The partition grid ends in M6 straps; the top's M7 straps cross them.
+# The partition grid ends in M6 straps. Its own M7 pairs cross them every
+# 5.4 um (20% of M7), one pair astride the pin centre line, since the drop
+# analysis draws each pin strap's current at its middle.
 define_pdn_grid -macro -name partition -cells dispatch_partition -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 5.4 -offset 1.908 -nets VDD
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 5.4 -offset 2.628 -nets VSS
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # COUNTER MACROS
-# Supply pins are M4 bars across the macro; M5 straps over it join them to M6.
+# Supply pins are M4 bars across the macro. M5, M6 and M7 straps over it
+# carry each macro's current from M8 down to the bars. M6 and M7 leave half of
+# each layer over the macro to the spine's wires.
 define_pdn_grid -macro -name counter -cells fakeregfile_64x64 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid counter -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid counter -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.67
+add_pdn_stripe -grid counter -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid counter -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid counter -layers {M4 M5}
 add_pdn_connect -grid counter -layers {M5 M6}
+add_pdn_connect -grid counter -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid counter -layers {M7 M8}
 
 pdngen
 
@@ -52,11 +66,12 @@ foreach net {VDD VSS} {
 }
 
 # BUMPS
-# VDD and VSS bumps alternate on a 40 um grid. Each bump column sits over a
-# VDD and VSS pair of M9 straps, and a bump feeds its own net's strap at
-# three points under its 16 um pad. Sign-off takes these points as the power
-# sources, so the grid is judged as the package feeds it.
+# VDD and VSS bumps alternate on a 40 um grid. A bump's 16 um pad covers two
+# or three M9 straps of its own net, and feeds each at three points across
+# the pad. Sign-off takes these points as the power sources, so the grid is
+# judged as the package feeds it.
 set bump_pitch 40.0
+set pad_half 8.0
 set pad_reach 6.0
 foreach net {VDD VSS} {
   set straps($net) {}
@@ -69,38 +84,33 @@ foreach net {VDD VSS} {
     }
   }
 }
-set pairs {}
-foreach vdd $straps(VDD) {
-  foreach vss $straps(VSS) {
-    set offset [expr {[lindex $vss 0] - [lindex $vdd 0]}]
-    if {$offset > 0 && $offset < 12.0} {
-      lappend pairs [list [expr {([lindex $vdd 0] + [lindex $vss 0]) / 2}] $vdd $vss]
-    }
-  }
-}
-set columns [expr {int(($die_width - 2 * $pad_reach) / $bump_pitch) + 1}]
-set rows [expr {int(($die_height - 2 * $pad_reach) / $bump_pitch) + 1}]
+set columns [expr {int(($die_width - 2 * $pad_half) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - 2 * $pad_half) / $bump_pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set sources(VDD) {}
 set sources(VSS) {}
 for {set i 0} {$i < $columns} {incr i} {
   set x [expr {$x0 + $i * $bump_pitch}]
-  set pair [lindex $pairs 0]
-  foreach candidate $pairs {
-    if {abs([lindex $candidate 0] - $x) < abs([lindex $pair 0] - $x)} {
-      set pair $candidate
-    }
-  }
   for {set j 0} {$j < $rows} {incr j} {
     set y [expr {$y0 + $j * $bump_pitch}]
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-    lassign [lindex $pair [expr {$net eq "VDD" ? 1 : 2}]] strap_x strap_low strap_high
-    foreach dy [list -$pad_reach 0 $pad_reach] {
-      set point_y [expr {$y + $dy}]
-      if {$point_y > $strap_low && $point_y < $strap_high} {
-        lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+    set fed 0
+    foreach strap $straps($net) {
+      lassign $strap strap_x strap_low strap_high
+      if {abs($strap_x - $x) > $pad_half} {
+        continue
       }
+      incr fed
+      foreach dy [list -$pad_reach 0 $pad_reach] {
+        set point_y [expr {$y + $dy}]
+        if {$point_y > $strap_low && $point_y < $strap_high} {
+          lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
+      }
+    }
+    if {$fed == 0} {
+      error "the bump at ($x, $y) covers no $net strap"
     }
   }
 }

@@ -68,7 +68,7 @@ set out [open build/top/reports/clock_tree_layers.txt w]
 puts $out [format "%-22s %8s %8s %8s" net M6_um M7_um other_um]
 set wrong 0
 foreach net [$block getNets] {
-  if {![regexp {^clock_(trunk_\d+|centre|pair_\w+|column_\d+)$} [$net getName]]} {
+  if {![regexp {^clock_(trunk_\d+|centre|pair_(west|east)|column_\d+)(_out)?$} [$net getName]]} {
     continue
   }
   set length [dict create M6 0.0 M7 0.0 other 0.0]

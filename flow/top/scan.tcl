@@ -136,13 +136,24 @@ dict for {index chain} $chains {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+  # The port keeps the buffer that placement gave it, and the chain drives
+  # that buffer's input. Run T5 took the buffer away with the tie cell
+  # behind it, and scan_out[8] and [9] met logic with no buffer.
   set out [$block findBTerm "scan_out\[$index\]"]
-  set old [$out getNet]
-  if {$old ne "NULL"} {
-    $out disconnect
-    remove_dead_drivers $old
+  set port_buffer ""
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
   }
-  $out connect $previous
+  if {$port_buffer eq ""} {
+    error "scan_out\[$index\] has no port buffer"
+  }
+  set input [$port_buffer findITerm A]
+  set tied [$input getNet]
+  $input disconnect
+  remove_dead_drivers $tied
+  $input connect $previous
 }
 
 # CHAIN LIST

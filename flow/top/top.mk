@@ -22,7 +22,9 @@ TOP_ORFS_MAKE   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/confi
 .PHONY: top-views top-synth top-floorplan top-place top-scan top-cts top-hold top-route top-gds top-final
 
 # PARTITION VIEWS
-$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) $(PARTITION_SDC) flow/partition_views.tcl
+$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) \
+  $(call signature,top_views,$(PARTITION_SDC) flow/partition_views.tcl, \
+  PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF))
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in lef slow fast typical; do \
 	  PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) VIEW_CORNER=$$corner \
@@ -33,7 +35,9 @@ $(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) $(PARTITI
 top-views: $(PARTITION_LEF)
 
 # SYNTHESIS
-$(TOP_BUILD)/synth/1_synth.v: $(RTL_FILES) $(TOP_SDC) $(PARTITION_LEF) flow/top/config.mk flow/top/canonicalize.tcl
+$(TOP_BUILD)/synth/1_synth.v: $(PARTITION_LEF) \
+  $(call signature,top_synth,$(RTL_FILES) design.json $(TOP_SDC) flow/top/config.mk flow/top/canonicalize.tcl, \
+  DONT_USE_CELLS=$(TOP_DONT_USE))
 	mkdir -p $(TOP_BUILD)/synth
 	$(TOP_ORFS_MAKE) clean_synth > $(TOP_BUILD)/synth/make.log 2>&1
 	$(TOP_ORFS_MAKE) synth >> $(TOP_BUILD)/synth/make.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/make.log; exit 1; }
@@ -49,18 +53,22 @@ define top_stage
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/$(1).tcl > $(@:.odb=.log) 2>&1 || { tail -30 $(@:.odb=.log); exit 1; }
 endef
 
-$(TOP_BUILD)/floorplan/2_1_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v flow/top/floorplan.tcl flow/top/common.tcl
+$(TOP_BUILD)/floorplan/2_1_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v \
+  $(call signature,top_floorplan,flow/top/floorplan.tcl flow/top/common.tcl)
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/floorplan/2_2_pins.odb: $(TOP_BUILD)/floorplan/2_1_floorplan.odb flow/top/pins.tcl
+$(TOP_BUILD)/floorplan/2_2_pins.odb: $(TOP_BUILD)/floorplan/2_1_floorplan.odb \
+  $(call signature,top_pins,flow/top/pins.tcl flow/top/common.tcl)
 	$(call top_stage,pins)
 
-$(TOP_BUILD)/floorplan/2_3_macros.odb: $(TOP_BUILD)/floorplan/2_2_pins.odb flow/top/macros.tcl
+$(TOP_BUILD)/floorplan/2_3_macros.odb: $(TOP_BUILD)/floorplan/2_2_pins.odb \
+  $(call signature,top_macros,flow/top/macros.tcl flow/top/common.tcl)
 	$(call top_stage,macros)
 
 # The bump points that sign-off reads are committed beside its configuration,
 # and the stage stops when the floorplan has moved them.
-$(TOP_BUILD)/floorplan/2_4_power.odb: $(TOP_BUILD)/floorplan/2_3_macros.odb flow/top/power.tcl
+$(TOP_BUILD)/floorplan/2_4_power.odb: $(TOP_BUILD)/floorplan/2_3_macros.odb \
+  $(call signature,top_power,flow/top/power.tcl flow/top/common.tcl)
 	$(call top_stage,power)
 	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/chimbote_a2a.sources.toml \
 	  || { echo "the bump points moved: copy $(TOP_BUILD)/power_sources.toml to signoff/chimbote_a2a.sources.toml"; exit 1; }
@@ -68,12 +76,13 @@ $(TOP_BUILD)/floorplan/2_4_power.odb: $(TOP_BUILD)/floorplan/2_3_macros.odb flow
 top-floorplan: $(TOP_BUILD)/floorplan/2_4_power.odb
 
 # PLACEMENT
-$(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/floorplan/2_4_power.odb flow/top/place.tcl flow/top/spine_cuts.tcl \
-  $(TOP_SDC) $(PARTITION_LIB)
+$(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/floorplan/2_4_power.odb $(PARTITION_LIB) \
+  $(call signature,top_place,flow/top/place.tcl flow/top/spine_cuts.tcl flow/top/common.tcl $(TOP_SDC))
 	$(call top_stage,place)
 
 # PICTURE
-$(TOP_BUILD)/place/3_place.png: $(TOP_BUILD)/place/3_place.odb flow/top/shapes.tcl flow/top/picture.py
+$(TOP_BUILD)/place/3_place.png: $(TOP_BUILD)/place/3_place.odb \
+  $(call signature,top_picture,flow/top/shapes.tcl flow/top/common.tcl flow/top/picture.py)
 	$(TOP_OPENROAD) flow/top/shapes.tcl > $(TOP_BUILD)/place/shapes.log 2>&1 || { tail -30 $(TOP_BUILD)/place/shapes.log; exit 1; }
 	klayout -zz -rd shapes=$(TOP_BUILD)/place/shapes.txt -rd png=$@ -r flow/top/picture.py
 
@@ -90,50 +99,77 @@ define top_step
 endef
 
 # SCAN
-$(TOP_BUILD)/scan/4_1_scan.odb: $(TOP_BUILD)/place/3_place.odb flow/top/scan.tcl flow/top/libraries.tcl \
-  flow/common/scan_chains.tcl $(TOP_SDC) $(PARTITION_LIB)
+$(TOP_BUILD)/scan/4_1_scan.odb: $(TOP_BUILD)/place/3_place.odb $(PARTITION_LIB) \
+  $(call signature,top_scan,flow/top/scan.tcl flow/top/common.tcl flow/top/libraries.tcl flow/common/scan_chains.tcl \
+  $(TOP_SDC))
 	$(call top_step,scan)
 
 top-scan: $(TOP_BUILD)/scan/4_1_scan.odb
 
 # CLOCK TREE
-$(TOP_BUILD)/cts/4_2_cts.odb: $(TOP_BUILD)/scan/4_1_scan.odb flow/top/clock_tree.tcl flow/top/clock_figures.tcl \
-  flow/top/balance.tcl \
-  flow/top/libraries.tcl $(TOP_SDC) $(PARTITION_LIB)
+$(TOP_BUILD)/cts/4_2_cts.odb: $(TOP_BUILD)/scan/4_1_scan.odb $(PARTITION_LIB) \
+  $(call signature,top_clock_tree,flow/top/clock_tree.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl flow/top/balance.tcl $(TOP_SDC))
 	$(call top_step,clock_tree)
 
 top-cts: $(TOP_BUILD)/cts/4_2_cts.odb
 
 # HOLD
-$(TOP_BUILD)/hold/4_3_hold.odb: $(TOP_BUILD)/cts/4_2_cts.odb flow/top/hold.tcl flow/top/crossings.tcl
+$(TOP_BUILD)/hold/4_3_hold.odb: $(TOP_BUILD)/cts/4_2_cts.odb \
+  $(call signature,top_hold,flow/top/hold.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
+  flow/top/crossings.tcl $(TOP_SDC))
 	$(call top_step,hold)
 
-$(TOP_BUILD)/hold/4_4_neighbours.odb: $(TOP_BUILD)/hold/4_3_hold.odb flow/top/neighbours.tcl flow/top/crossings.tcl
+$(TOP_BUILD)/hold/4_4_neighbours.odb: $(TOP_BUILD)/hold/4_3_hold.odb \
+  $(call signature,top_neighbours,flow/top/neighbours.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl flow/top/crossings.tcl $(TOP_SDC))
 	$(call top_step,neighbours)
 
 top-hold: $(TOP_BUILD)/hold/4_4_neighbours.odb
 
 # ROUTING
-$(TOP_BUILD)/route/5_0_global_route.odb: $(TOP_BUILD)/hold/4_4_neighbours.odb flow/top/global_route.tcl \
-  flow/top/balance.tcl flow/top/clock_figures.tcl
+# The tree's nets are routed first, on their own, and every later route goes round them.
+$(TOP_BUILD)/route/4_5_clock_route.odb: $(TOP_BUILD)/hold/4_4_neighbours.odb \
+  $(call signature,top_clock_route,flow/top/clock_route.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl $(TOP_SDC))
+	$(call top_step,clock_route)
+
+$(TOP_BUILD)/route/5_0_global_route.odb: $(TOP_BUILD)/route/4_5_clock_route.odb \
+  $(call signature,top_global_route,flow/top/global_route.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/balance.tcl $(TOP_SDC))
 	$(call top_step,global_route)
 
-$(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/route/5_0_global_route.odb flow/top/route_repair.tcl \
-  flow/top/crossings.tcl flow/top/spine_cuts.tcl
+$(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/route/5_0_global_route.odb \
+  $(call signature,top_route_repair,flow/top/route_repair.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/spine_cuts.tcl $(TOP_SDC))
 	$(call top_step,route_repair)
 
-$(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb flow/top/detail_route.tcl
+$(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
+  $(call signature,top_detail_route,flow/top/detail_route.tcl flow/top/common.tcl)
 	$(call top_step,detail_route)
 
-top-route: $(TOP_BUILD)/route/5_2_route.odb
+# ECO
+# Slew, setup and hold repair on the extracted parasitics of the routed top;
+# only the nets that it changes are routed again.
+$(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb \
+  $(call signature,top_eco,flow/top/eco.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
+  flow/top/crossings.tcl flow/top/balance.tcl flow/top/eco_extract.tcl $(TOP_SDC))
+	@mkdir -p $(dir $@)
+	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(TOP_BUILD)/route/5_3_eco_extract.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/route/5_3_eco_extract.log; exit 1; }
+	$(call top_step,eco)
+
+top-route: $(TOP_BUILD)/route/5_3_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/route/5_2_route.odb flow/top/final.tcl flow/top/clock_figures.tcl
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/route/5_3_eco.odb \
+  $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
+  $(TOP_SDC))
 	$(call top_step,final)
 
 # The picture is drawn from the assembled GDS, since OpenROAD's offscreen view of
 # the whole die showed only the instance outlines.
-$(TOP_BUILD)/final/6_final.png: $(TOP_BUILD)/final/6_final.gds flow/top/gds_picture.py
+$(TOP_BUILD)/final/6_final.png: $(TOP_BUILD)/final/6_final.gds $(call signature,top_final_picture,flow/top/gds_picture.py)
 	klayout -zz -rd gds=$(abspath $<) -rd png=$(abspath $@) -r flow/top/gds_picture.py > $(TOP_BUILD)/final/picture.log 2>&1
 	@test -s $@ || { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
 
@@ -163,7 +199,8 @@ top-gds: $(TOP_BUILD)/final/6_final.gds
 top-final: $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/final/6_final.png $(TOP_BUILD)/final/6_final.gds
 
 # FINAL TIMING, ONE CORNER A SESSION
-$(TOP_BUILD)/final/timing.txt: $(TOP_BUILD)/final/6_final.odb flow/top/final_timing.tcl
+$(TOP_BUILD)/final/timing.txt: $(TOP_BUILD)/final/6_final.odb \
+  $(call signature,top_final_timing,flow/top/final_timing.tcl flow/top/common.tcl flow/top/libraries.tcl $(TOP_SDC))
 	for corner in slow fast; do \
 	  TIMING_CORNER=$$corner $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/final_timing.tcl > $(TOP_BUILD)/final/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/final/timing_$$corner.log; exit 1; }; \

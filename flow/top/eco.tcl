@@ -1,0 +1,191 @@
+source flow/top/common.tcl
+source flow/top/libraries.tcl
+source flow/top/clock_figures.tcl
+source flow/top/crossings.tcl
+source flow/top/balance.tcl
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/top/route/5_2_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/top/route/5_3_eco.odb"}]
+set eco_reports [file dirname $eco_output]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/top/route/eco_before.spef"}]
+read_db $eco_input
+read_top_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc eco_figures {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines "$label: [corner_slack $corner max]"
+    lappend lines "$label: [corner_slack $corner min]"
+  }
+  set slew [sta::max_slew_violation_count]
+  lappend lines "$label: $slew slew violators at the loaded corners"
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# SNAPSHOT
+# The repair's changes are found by comparing each cell's site, orientation
+# and master and each net's pins with this snapshot. Every net that a change
+# touches loses its wires and is routed again; all others keep theirs.
+proc design_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  list $cells $nets
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc clear_changed_wires {snapshot} {
+  lassign $snapshot cells nets
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && (![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] 1
+    }
+  }
+  set cleared 0
+  foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  list [dict size $touched] $cleared
+}
+
+# NET NAMES
+# The clock tree stage names each buffer's output net after the buffer, which
+# SPEF would read as a pin of that buffer (see the final stage).
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+  }
+}
+
+# EXTRACTED PARASITICS
+# From the extraction session, which left this database's wires as they are
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+set before [eco_figures "before the ECO"]
+report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew_before.rpt
+
+# REPAIR
+# The repair estimates the nets that it changes from their Steiner trees and
+# keeps the extracted parasitics of all others. With the detailed-routing
+# source it would build its buffer trees from global routes, which routed
+# nets do not have (RSZ-0074 in run T5).
+est::set_parasitics_src placement
+eco_figures "with the repair's estimates"
+set routed_before [routed_nets]
+set snapshot [design_snapshot]
+
+# CLOCK BALANCE ON THE EXTRACTED TREE
+# The register groups were balanced on global-route estimates, and on the
+# extracted wires of run T5 two neighbouring groups came out 142 ps apart.
+# Each group is moved again to the partitions' mean register arrival, in one
+# pass, since a changed net loses its extracted parasitics and a second
+# measurement would be off by its whole wire.
+set taps {}
+foreach inst [lsort -command compare_index [find_partitions]] {
+  lappend taps [$inst getName]/clk
+}
+set branches [find_branches]
+balance_groups $taps [partition_insertion slow] 1 extracted
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+lassign [clear_changed_wires $snapshot] touched cleared
+puts "ECO: $touched nets touched by the repair, $cleared of them lose their wires"
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# The global router skips every net that still has a detailed wire, so this
+# routes only the touched nets and gives them fresh guides.
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -allow_congestion -congestion_report_file $eco_reports/eco_congestion.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "ECO: $routed_before nets routed before the repair, $unrouted to route"
+
+# DETAILED ROUTE OF THE CHANGED NETS
+set_thread_count 8
+detailed_route -output_drc $eco_reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set markers [detailed_route_num_drvs]
+set_thread_count 4
+puts "ECO: $markers routing markers"
+write_db $eco_output
+if {$markers > 0} {
+  error "$markers routing markers remain after the ECO, see $eco_reports/eco_drc.rpt"
+}
+
+# FIGURES ON THE NEW WIRES
+extract_and_read $eco_reports/eco_after.spef
+set after [eco_figures "after the ECO"]
+report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew_after.rpt
+puts [join [concat $before $after] "\n"]
