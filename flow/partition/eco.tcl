@@ -117,6 +117,16 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
+# FULL ROUTE FROM THE GUIDES
+# Routed from its wires, the partition stopped twice in the router's third pass
+# on a flop's pin without access point (DRT-1231), once on a net that the repair
+# had not touched. Every wire is therefore removed, and the whole partition is
+# routed again from its guides, the old ones for the untouched nets.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_thread_count $detail_route_threads
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 set markers [detailed_route_num_drvs]

@@ -1,5 +1,17 @@
 set delay_master BUFx2_ASAP7_75t_R
 
+# TREE PARASITICS
+# The tree's nets are routed before any signal, and the global router skips
+# nets that have wires, so their estimates would have no wire at all. The
+# extraction of the clock routing stage stands in for them.
+proc read_tree_parasitics {} {
+  set spef build/top/route/4_5_clock_route.spef
+  if {[file exists $spef]} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
+}
+
 # BUFFERS
 # A buffer is placed at its computed point, driven by the given net, and
 # drives a new net of its own name. Legalization moves it by a few sites.
@@ -133,13 +145,13 @@ proc find_branches {} {
 # from) the front of its chain. The delay of one buffer is measured on each
 # group's own chain, so a group ends within half a buffer (about 12 ps) of
 # the target. On a global route, each pass's new nets are routed before the
-# next measurement. On extracted parasitics nothing is estimated, and the
-# short nets of new delay buffers count as having no wire.
+# next measurement.
 proc balance_groups {taps insertion passes parasitics} {
   upvar #0 branches branches
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    if {$parasitics ne "extracted"} {
-      estimate_parasitics -$parasitics
+    estimate_parasitics -$parasitics
+    if {$parasitics eq "global_routing"} {
+      read_tree_parasitics
     }
     sta::worst_slack_cmd max
     set tap_values {}

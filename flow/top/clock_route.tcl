@@ -61,7 +61,7 @@ puts "clock routing: [llength $tree_nets] tree nets, [llength $hidden] nets set 
 # stacks down to each buffer's pins, which the detailed router needs.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -verbose
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc build/top/route/4_5_clock_route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
 set_thread_count 4

@@ -1,7 +1,7 @@
 source flow/top/common.tcl
 read_db build/top/route/5_1_global_route.odb
 # Detailed routing is most of the run, and it repeats exactly at a fixed thread count
-set_thread_count 8
+set_thread_count 12
 
 # DETAILED ROUTE
 # The guides of the global route are in the database.

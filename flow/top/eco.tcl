@@ -2,7 +2,6 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
-source flow/top/balance.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/top/route/5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/top/route/5_3_eco.odb"}]
 set eco_reports [file dirname $eco_output]
@@ -136,19 +135,6 @@ est::set_parasitics_src placement
 eco_figures "with the repair's estimates"
 set routed_before [routed_nets]
 set snapshot [design_snapshot]
-
-# CLOCK BALANCE ON THE EXTRACTED TREE
-# The register groups were balanced on global-route estimates, and on the
-# extracted wires of run T5 two neighbouring groups came out 142 ps apart.
-# Each group is moved again to the partitions' mean register arrival, in one
-# pass, since a changed net loses its extracted parasitics and a second
-# measurement would be off by its whole wire.
-set taps {}
-foreach inst [lsort -command compare_index [find_partitions]] {
-  lappend taps [$inst getName]/clk
-}
-set branches [find_branches]
-balance_groups $taps [partition_insertion slow] 1 extracted
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
@@ -174,7 +160,7 @@ foreach net [$block getNets] {
 puts "ECO: $routed_before nets routed before the repair, $unrouted to route"
 
 # DETAILED ROUTE OF THE CHANGED NETS
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc $eco_reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set markers [detailed_route_num_drvs]
 set_thread_count 4
@@ -188,4 +174,8 @@ if {$markers > 0} {
 extract_and_read $eco_reports/eco_after.spef
 set after [eco_figures "after the ECO"]
 report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $eco_reports/eco_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+  >> $eco_reports/eco_timing.rpt
 puts [join [concat $before $after] "\n"]

@@ -2,6 +2,7 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
+source flow/top/balance.tcl
 read_db build/top/route/5_0_global_route.odb
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ if {[file exists build/top/route/congestion_balanced.rpt] && [file size build/to
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
+read_tree_parasitics
 set_aside_partition_hold
 foreach corner {slow fast} {
   puts [corner_slack $corner max]
@@ -48,6 +50,7 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
     error "global route overflows after repair, see build/top/route/congestion_repair.rpt"
   }
   estimate_parasitics -global_routing
+  read_tree_parasitics
   foreach corner {slow fast} {
     puts "after repair: [corner_slack $corner max]"
     puts "after repair: [corner_slack $corner min]"

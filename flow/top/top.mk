@@ -25,12 +25,20 @@ TOP_ORFS_MAKE   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/confi
 $(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) \
   $(call signature,top_views,$(PARTITION_SDC) flow/partition_views.tcl, \
   PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF))
-	mkdir -p $(PARTITION_VIEWS)
+	rm -rf $(PARTITION_VIEWS)/new
+	mkdir -p $(PARTITION_VIEWS)/new
 	for corner in lef slow fast typical; do \
-	  PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) VIEW_CORNER=$$corner \
-	    PLATFORM_DIR=$(TOP_PLATFORM) \
-	    $(TOP_OPENROAD) flow/partition_views.tcl > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
+	  PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS)/new \
+	    VIEW_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) \
+	    $(TOP_OPENROAD) flow/partition_views.tcl > $(PARTITION_VIEWS)/new/$$corner.log 2>&1 \
+	    || { tail -20 $(PARTITION_VIEWS)/new/$$corner.log; exit 1; }; \
 	done
+	# A view that comes out the same keeps its date, so an ECO inside the partition that
+	# leaves its pins alone does not take the top back to synthesis.
+	for file in $(PARTITION_VIEWS)/new/*; do \
+	  cmp -s $$file $(PARTITION_VIEWS)/$$(basename $$file) || mv $$file $(PARTITION_VIEWS)/; \
+	done
+	rm -rf $(PARTITION_VIEWS)/new
 
 top-views: $(PARTITION_LEF)
 
@@ -141,7 +149,7 @@ $(TOP_BUILD)/route/5_0_global_route.odb: $(TOP_BUILD)/route/4_5_clock_route.odb 
 
 $(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/route/5_0_global_route.odb \
   $(call signature,top_route_repair,flow/top/route_repair.tcl flow/top/common.tcl flow/top/libraries.tcl \
-  flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/spine_cuts.tcl $(TOP_SDC))
+  flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/balance.tcl flow/top/spine_cuts.tcl $(TOP_SDC))
 	$(call top_step,route_repair)
 
 $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
@@ -153,7 +161,7 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # only the nets that it changes are routed again.
 $(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb \
   $(call signature,top_eco,flow/top/eco.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
-  flow/top/crossings.tcl flow/top/balance.tcl flow/top/eco_extract.tcl $(TOP_SDC))
+  flow/top/crossings.tcl flow/top/eco_extract.tcl $(TOP_SDC))
 	@mkdir -p $(dir $@)
 	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(TOP_BUILD)/route/5_3_eco_extract.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/route/5_3_eco_extract.log; exit 1; }
