@@ -50,27 +50,45 @@ sign-off covers them.
 H-tree
 ------
 
-Our clock script builds the tree from the ``clk`` pin at the west end of the spine
-centre line (y = 122.5 um).
+Our clock script (``flow/top/clock_tree.tcl``) builds the tree from the ``clk`` pin at
+the west end of the spine. It reads the die, the spine between the partition rows, the
+eight partitions' clock pins and the supply straps by query, so it serves another
+outline or another count of columns without change.
 
-#. The root clock gate sits next to the pin.
-#. The trunk runs east along the spine centre to the die centre, 244 um.
-#. The first branch level runs 122 um west and east to the centres of the west and
-   east column pairs (x = 122 and 366 um).
-#. The second level runs 61 um west and east to the four column centres (x = 61,
-   183, 305 and 427 um).
-#. Short drops of 37.5 um run north and south from each column centre to the clock
-   pins of its two partitions, the taps.
+#. The root clock gate sits next to the pin on the spine centre line.
+#. The trunk runs east to the die centre in one segment of about 290 um, one gap of the
+   M6 supply straps north of the centre line.
+#. The first branch level runs west and east along the centre line to the centres of
+   the west and east column pairs.
+#. The second level runs in the gap south of the centre line to the four column
+   centres, where the column buffers sit.
+#. Drops of about 37 um run north and south on M7 from each column buffer to a tap
+   buffer 1 um inside the spine, and each tap buffer drives its partition's clock pin
+   a few um away.
 
-The distances above are the plan's. The script (``flow/top/clock_tree.tcl``) takes
-them from the die and the partitions' clock pins by query. It places buffers at
-matching points in every branch, so the tap arrivals stay within 20 ps of each other
-by construction. The trunk and branches run on M6 in the spine, and the drops on M7.
-No clock wire crosses a partition. The buffers are SLVT BUFx12f, since RVT and LVT
-buffers brought the taps to about 427 and 339 ps, too late once the partition's own
-insertion is added (run T2). The script writes the table of tap arrivals, and the flat
-clock check (``make clock-targets``) reports insertion, skew and tap arrivals across
-both levels.
+Every buffer is an SLVT BUFx12f (RVT and LVT buffers brought the taps to 427 and 339 ps,
+run T2). Each level of the tree has a gap of the M6 straps to itself, and each drop the
+middle of a gap between M7 straps. The trunk, branches and drops take a non-default rule
+of 0.16 um width (the width table's first step above the minimum) and 0.08 um spacing,
+which gives 2.4 ohm/um on M6. The tap nets keep the default rule, since the wide rule
+has no room next to a partition's edge.
+
+The clock routing stage (``flow/top/clock_route.tcl``) routes these nets before any
+signal. It sets every other net aside for one session, so that the global and detailed
+routers see only the tree, with the grid and every cell's pins as obstacles. The tree's
+wires then stand when the signals are routed, and the mirrored branches come out with
+the same layers and lengths. The stage reports each tree net's length per layer and the
+tap arrivals on the tree's own extracted wires.
+
+In run T5 the tree was routed with the signals. The trunk and the west branches shared
+the centre line, the global router took parts of the west branch and two drops onto
+M3 to M5, and ``clock_pair_west`` took 107.9 ps at SS against 76.2 ps for
+``clock_pair_east``. The west taps arrived 32 ps after the east ones. The figures of the
+present tree are in Chimbote-A2A tap arrivals and in the run records.
+
+No clock wire crosses a partition. The script writes the table of tap arrivals, and
+the flat clock check (``make clock-targets``) reports insertion, skew and tap arrivals
+across both levels.
 
 Top registers and stations
 --------------------------
@@ -99,8 +117,12 @@ with buffer pairs at its head until its mean arrival meets the target, on placem
 wire estimates. Those estimates put every clock net on M6, while the local trees run
 on M2 to M5, and on the first global route the stations and the core bands arrived
 late (run T3). The global route stage therefore finds the groups again by their buffer
-names, measures them on the global route's parasitics, adds or removes delay buffers
-in up to four passes, and routes the design once more from the start.
+names, measures them on the global route's parasitics, with the tree's nets taken
+from the clock routing stage's extraction, adds or removes delay buffers in up to four
+passes, and routes the design once more from the start. A third balance on the
+extracted wires of the routed top was tried in the ECO stage and taken out again, since
+a group's head net loses its extracted parasitics once a delay buffer joins it (run
+T5E).
 
 Free-running branch
 -------------------

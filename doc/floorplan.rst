@@ -275,19 +275,32 @@ wire needs to cross a partition. The clock structure is in Chimbote-A2A clocking
 Power grid
 ----------
 
+The grid is sized from the current it carries. The design draws about 303 mW, so
+433 mA enter at VDD and leave at VSS, and each bump carries about 9 mA.
+
 * In each partition, M1/M2 rails run along the cell rows and M5/M6 straps cover the
-  core. Macro grids join the SRAMs' M4 power pins to M5. The supplies leave the
-  partition on M6.
-* In the top, rails and M5/M6 straps cover the spine and strips. M7 straps join
-  the M6 straps below, in the partitions and the spine, to the M8/M9 mesh.
-* Power enters at a bump array on M9 with VDD and VSS alternating at about 40 um
-  pitch, about 72 sites over the die (estimate). Sign-off gets the bump locations as
-  ``power.sources``, never every strap.
+  core, M5 every 4.32 um and M6 every 5.4 um. Macro grids join the SRAMs' M4 power
+  pins to M5. The supplies leave the partition on its M6 straps.
+* In the top, rails and M5/M6 straps cover the spine and strips. M7 straps every
+  10.8 um join them to M8, and over each partition a VDD and a VSS M7 strap every
+  5.4 um (20% of M7) join the partition's M6 straps to M8. The counter macros get
+  M5 straps every 1.08 um and M6 and M7 straps every 5.4 um over them, down to their
+  M4 bars.
+* M8 and M9 carry only power. Both take 2 um straps, the widest that the M9 rules
+  allow, with 1 um between a VDD and a VSS strap, so each net has a third of each
+  layer.
+* Power enters at a bump array on M9 with VDD and VSS alternating on a 40 um grid, 15
+  by 7 bumps. A bump's 16 um pad covers two or three M9 straps of its own net and feeds
+  each at three points. Sign-off gets those points as ``power.sources``, never every
+  strap.
 
 The static IR drop budget is 2.0% in the top and 0.5% inside a partition, since the
-drops of the two levels add to at most 2.5% per rail. The analysis uses the SRAM
-power of Chimbote-A2A specification, section Memories, 8.4 mW per partition and
-9.6 mW in the top.
+drops of the two levels add to at most 2.5% per rail. In run T5 the top dropped 6.28%.
+A breakdown of that run's drop by layer (``scripts/ir_breakdown.py``) put 17.7 mV of a
+partition pin's 33.4 mV in M9 and 13.1 and 12.3 mV of the worst counter macro's 44.1 mV
+in M8 and M7, which set the sizes above. Estimates of the present grid with OpenROAD's
+own drop analysis gave 1.42% on VDD and 1.15% on VSS, with the counter macros at the
+5.5 mW that sign-off gives each. The partition's straps are in run P5.
 
 Measured sizes
 --------------
