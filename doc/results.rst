@@ -20,8 +20,8 @@ so those paths are estimates.
      - bench ``test=single_destination``, ``test=four_destinations``
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
-     - setup +12.9 ps, hold -2.7 ps at FF on 2 endpoints
-     - P4, sign-off
+     - setup +24.7 ps, hold +7.1 ps at FF
+     - P5, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
      - setup -88.6 ps on 36 endpoints, hold -31.3 ps at SS, -36.9 ps at FF on 421
@@ -33,8 +33,8 @@ so those paths are estimates.
      - T5 and P4, flat timing script
    * - Partition utilization
      - 54%
-     - 53.75% of the 12,717 um2 core
-     - P4, utilization script
+     - 53.82% of the 12,717 um2 core
+     - P5, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
@@ -57,28 +57,30 @@ so those paths are estimates.
      - T5 and P4, clock script
    * - Tap arrivals
      - within 20 ps
-     - 36.2 ps flat at SS with OCV (34.2 ps in the final stage's table)
-     - T5, clock script
+     - 36.2 ps flat at SS with OCV (34.2 ps in the final stage's table); 4.2 ps on the
+       tree's own extracted wires in run T6
+     - T5, clock script; T6, clock routing stage
    * - Idle standard-cell power
      - at most 15% of full load
      - 7.82% (7.913 mW idle, 101.140 mW full load, flat at SS, macros left out)
      - P4, T5, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
-     - partition 0.502% (VDD) and 0.48% (VSS); top 6.28% (VDD) and 5.18% (VSS)
-     - P4, T5, sign-off
+     - partition 0.370% (VDD) and 0.356% (VSS); top 6.28% (VDD) and 5.18% (VSS), and
+       1.42% (VDD) estimated for the grid of run T6
+     - P5, T5, sign-off; T6 grid estimate
    * - Slew
      - 320 ps
-     - partition met (worst 262.7 ps at SS); top 1,139 pins over at SS, up to 480 ps
-     - P4, T5, sign-off
+     - partition met (worst 281.1 ps at SS); top 1,139 pins over at SS, up to 480 ps
+     - P5, T5, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
-     - 53.6 ps
-     - P4, sign-off
+     - 48.5 ps
+     - P5, sign-off
    * - Partition power on the workload
      - none
      - 31.09 mW (SS, macros by Liberty only)
-     - P4, sign-off
+     - P5, sign-off
    * - Partition cells at synthesis
      - 66,000 (1.5 x 44,000)
      - 36,133

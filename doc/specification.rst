@@ -603,30 +603,44 @@ The register port has 4.5 ns in and out of its 10 ns ``reg_clk`` period, which l
 Clock
 ~~~~~
 
+The first clock budget was estimated before any tree existed (525 ps of insertion). The
+measured trees showed two faults in it. The taps came at 368.5 ps at SS (run T5), not
+260 ps, and the partition's registers spread from 164.1 to 277.8 ps below its pin
+(113.7 ps, run P4), which alone is more than the 100 ps flat skew limit. The budget is
+therefore set from the measured parts.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget at SS
-     - Limit
-   * - root clock gate
-     - 35 ps (estimate)
-     -
-   * - trunk and H-tree to the taps
-     - 260 ps (estimate)
-     -
-   * - partition gate and tree
-     - 230 ps (estimate)
-     -
-   * - insertion, pin to register
-     - about 525 ps (estimate)
-     - 595 ps, so 70 ps margin
-   * - skew
-     - flat, all registers of ``clk``
-     - 100 ps
-   * - tap arrivals
-     - spread across the eight taps
-     - 20 ps
+     - Measured
+   * - root gate and H-tree, pin to tap
+     - 280 ps
+     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps on the tree's own extracted wires (run T6, clock routing stage)
+   * - tap spread
+     - 10 ps
+     - 34.2 ps (run T5); 4.2 ps (run T6, clock routing stage)
+   * - partition, clock pin to its latest register
+     - 290 ps
+     - 277.8 ps, mean 220.6 ps (run P4); 276.5 ps, mean 206.2 ps (run P5 before its ECO)
+   * - insertion, clock pin to the latest register
+     - 570 ps, against the 595 ps limit
+     - 752.2 ps flat (runs P4 and T5, latest at the counter macros); not yet measured for run T6
+   * - partition skew, its own registers
+     - 60 ps
+     - 113.7 ps (run P4); 119.3 ps (run P5 before its ECO)
+   * - top register groups, against the partitions' mean register arrival
+     - within 15 ps
+     - groups 38 ps apart after the balance at global route (run T5)
+   * - flat skew
+     - 60 + 10 + 2 x 15 = 100 ps, the limit
+     - 228.0 ps (runs P4 and T5); not yet measured for run T6
+
+The taps' budget follows from the tree of run T6: one trunk segment on the wide rule
+and each level in its own gap of the M6 straps. The partition's skew budget leaves
+the flat limit room for the taps and the top's groups. The partition's tree does not
+meet it yet (see Chimbote-A2A clocking).
 
 Root-level gating spends 35 ps of insertion ahead of the tree, and the idle limit
 needs it. The structure is in Chimbote-A2A clocking.

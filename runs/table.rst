@@ -119,3 +119,36 @@ placement is the placer's routability estimate, not a global route.
      - 0
      - 5,170 without partitions, macros and taps
      - t5_far_group_heads.rst
+   * - T5E
+     - chimbote_a2a
+     - f9eb7c1
+     - ECO on the routed database of T5, not taken further
+     - -134.1 (ECO stage, extracted)
+     - -696.2 (ECO stage)
+     - -15.5 at SS, -31.5 at FF (ECO stage)
+     - none
+     - 0 after 12 passes of the ECO's route
+     - not recorded
+     - t5e_routed_eco.rst
+   * - P5
+     - dispatch_partition
+     - f9eb7c1
+     - detailed route, ECO, GDS, sign-off run (SIGNOFF PASS)
+     - +24.7 (sign-off, extracted)
+     - 0
+     - +7.1 at FF (sign-off, extracted)
+     - none
+     - 0
+     - 5,299 without macros
+     - p5_partition_straps_eco.rst
+   * - T6
+     - chimbote_a2a
+     - f9eb7c1
+     - clock routing, global route, detailed route under way
+     - +30.5 after repair (global route)
+     - 0 (global route)
+     - -19.2 at SS, -38.6 at FF (global route)
+     - none
+     - 967 after 11 passes, still routing
+     - not recorded
+     - t6_routed_tree_grid.rst
