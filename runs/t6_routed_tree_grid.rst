@@ -155,8 +155,11 @@ without a marker after 28 passes::
 Nearly all markers lie on M2 to M4 among the allocator's cells west of the die centre
 (x 240 to 300 um, y 120 to 160 um), mostly end-of-line keep-outs and shorts. That square
 holds 4,859 cells in run T6 and held 5,192 in run T5, and only 89 of them are clock
-cells, so neither the density nor the tree's buffers explain the difference. The cause
-is not found yet.
+cells, so neither the density nor the tree's buffers explain the difference. The square
+lies just south of counter macros 1 to 3 (x 233 to 266 um, y 149 to 177 um), whose
+grid changed from M5 straps every 2.16 um to every 1.08 um, plus M6 and M7 straps, 1 um
+beyond each macro's edge. That grid is the first suspect, but the cause is not found
+yet.
 
 Not done
 --------
