@@ -447,34 +447,31 @@ Open items
 
 Every miss below stands in the sign-off's list of pending items with its figure.
 
-* The top's clock misses its targets on the routed wires. Flat at SS, insertion is 752.2 ps
-  against 595 ps and skew 228.0 ps against 100 ps, and the taps spread over 36.2 ps against
-  20 ps (runs P4 and T5). The west half of the H-tree is 32 ps slower than the east half, and
-  two allocator register groups are clocked 142 ps apart. Port skew at SS is 114.6 ps against
-  58.8 ps (run T5).
-* Top setup misses by 88.6 ps at SS on 36 endpoints, between two allocator register groups.
-  Top hold misses by 31.3 ps at SS, 23.9 ps at TT and 36.9 ps at FF on up to 421 endpoints,
-  and flat hold by 35.6 ps at FF on 153, the worst partition crossing being 30.4 ps on the
-  register bus into ``u_partition_5`` (runs P4 and T5).
-* 1,139 pins of the top exceed the 320 ps slew limit at SS, up to 480 ps, because slew was
-  repaired on global-route estimates only (run T5). A repair on the routed database stopped in
-  its incremental global route and is not in the flow.
+* The partition is signed off (run P5), and its views in this note came from run P4.
+  They are written again from the final runs.
+* The top's last sign-off run is run T5's. Run T6, with the H-tree routed before any
+  signal and a new grid, had not finished its detailed route when this note was
+  written, so the top figures here are run T5's.
+* The top's clock misses its targets on the routed wires of run T5. Flat at SS, insertion
+  is 752.2 ps against 595 ps and skew 228.0 ps against 100 ps, and the taps spread over
+  36.2 ps against 20 ps (runs P4 and T5). Port skew at SS is 114.6 ps against 58.8 ps
+  (run T5). Run T6's tree brings the taps to 275.4 ps, spread over 4.2 ps, on its own
+  wires, but the partition's registers spread over 119.3 ps at SS (run P5), more than
+  the flat skew limit leaves them.
+* Top setup misses by 88.6 ps at SS on 36 endpoints, between two allocator register
+  groups. Top hold misses by 31.3 ps at SS, 23.9 ps at TT and 36.9 ps at FF on up to 421
+  endpoints, and flat hold by 35.6 ps at FF on 153, the worst partition crossing being
+  30.4 ps on the register bus into ``u_partition_5`` (runs P4 and T5).
+* 1,139 pins of the top exceed the 320 ps slew limit at SS, up to 480 ps (run T5). The
+  ECO stage on the routed database brought that run to 232 (run T5E).
 * ``scan_out[8]`` and ``scan_out[9]`` are driven straight from spine flops with no output
-  buffer (run T5).
-* The top's static IR drop is 6.28% on VDD and 5.18% on VSS against its 2.0% share, so the
-  bump and mesh plan in section Power is not final (run T5).
-* The partition misses hold at FF by 2.7 ps on two endpoints of ``cfg_valid`` and its IR drop
-  on VDD by 0.002% (run P4). No ECO on the routed partition has been run, so the partition's
-  own sign-off fails and the top cannot pass its level check.
-* The bench's mutant draw catches 23 of 30 against a bar of 26. Three survivors only keep a
-  clock gate open, three change no output in the bench's legal sequences and one moves the age
-  tick by a cycle inside the timeout bound.
-* The bench cannot see at the ports whether the root gate really closes, its bound on a lone
-  descriptor's exit is too loose to catch a one-cycle error of the age counter, and a fault
-  that bars one bank region survives while three banks remain.
+  buffer (run T5). Run T6's scan stage keeps their buffers.
+* The top's static IR drop is 6.28% on VDD and 5.18% on VSS against its 2.0% share (run
+  T5). Run T6's grid is estimated at 1.42% and has not been judged by sign-off.
+* The bench's mutant draw catches 23 of 30 against a bar of 26. Two survivors keep the
+  root gate open, which only a probe inside the design sees; two are out of reach of the
+  port timing; three change what the specification leaves free.
 * The scan shift and four-state simulations have no delays, so lockup and hold timing in scan
   rest on static timing alone.
 * The SPEF of each corner is the one extraction of the final stage, and the SRAM views are
   typical only with a 10% derate.
-* The build judges its stages by file dates, not content, so a settings change rebuilds the
-  partition from its floorplan.
