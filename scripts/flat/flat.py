@@ -112,7 +112,7 @@ def watched_files(inputs, corner, sdc):
     """Everything a session reads, so that a kept session can be told from a stale one."""
     macro_libs = [PLATFORM / "lib" / "NLDM" / f"{name}.lib" for name in typical_macros()]
     return [*input_files(inputs, corner).values(), sdc, *macro_libs, *platform_libs(corner),
-            SCRIPTS / "flat_session.tcl", SCRIPTS / "clock_targets.tcl", Path(__file__),
+            SCRIPTS / "flat_session.tcl", SCRIPTS / "clock_targets.tcl", SCRIPTS / "neighbours.tcl", Path(__file__),
             ROOT / "rtl" / f"{TOP}.sv", Path("/opt/signoff/sdc.tcl")]
 
 
@@ -179,8 +179,14 @@ def run_session(args, corner, mode, checks, clocks, sdc, inputs):
              for key, value in ((key, str(value)) for key, value in settings.items())]
     session = folder / "session.tcl"
     session.write_text("\n".join(lines + [f"source {SCRIPTS / 'flat_session.tcl'}", ""]))
+    netlists = {level: hashlib.sha256(input_files(inputs, corner)[f"{level}_netlist"].read_bytes()).hexdigest()
+                for level in ("top", "partition")}
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--", "scripts/flat", "constraints"],
+                             capture_output=True, text=True).stdout.split("\n")
     (folder / "inputs.json").write_text(json.dumps({"fingerprint": fingerprint(watched_files(inputs, corner, sdc)),
-                                                    "clocks": clocks}))
+                                                    "clocks": clocks, "netlists": netlists, "commit": commit,
+                                                    "changed": [line[3:] for line in changed if line.strip()]}))
 
     print(f"RUN {corner} {mode}: sta in {folder}", flush=True)
     with open(folder / "sta.log", "w") as log:

@@ -196,6 +196,14 @@ foreach check $flat(checks) {
 }
 puts "FLAT timed, [elapsed] s"
 
+# NEIGHBOURS
+# A fault here fails the table of crossings between neighbours, not the timing recorded above.
+if {[catch { source $flat(scripts)/neighbours.tcl } message]} {
+    catch { close $neighbours }
+    record neighbours_error [string map {\n { } \t { }} $message]
+    puts "Error: neighbours: $message"
+}
+
 # CLOCK TARGETS
 # A fault here fails the clock targets, not the timing recorded above.
 if {$flat(clocks) && [catch { source $flat(scripts)/clock_targets.tcl } message]} {
