@@ -114,7 +114,10 @@ first run's figures::
    pass drop/VDD: 0.37014 % (at most 0.5), 2.59 mV at u_lookup.g_copy[3].u_table.u_macro
    pass drop/VSS: 0.356 % (at most 0.5)
 
-The port skew passes with 0.2 ps to spare.
+The port skew passes with 0.2 ps to spare. A third whole run with the release bars
+(``--release``, its own output folder) said the same::
+
+   SIGNOFF PASS dispatch_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not done
 --------

@@ -149,7 +149,8 @@ Detailed route
 Detailed routing at twelve threads converges more slowly than run T5's, which ended
 without a marker after 28 passes::
 
-   T6:  34035, 7952, 5026, 3113, 2467, 2002, 1796, 1582, 1560, 1295, 967, ...
+   T6:  34035, 7952, 5026, 3113, 2467, 2002, 1796, 1582, 1560, 1295, 967, 670, 569,
+        397, 320, 234, ...
    T5:  23350, 8687, 7063, 1957, 1139, 860, ...
 
 Nearly all markers lie on M2 to M4 among the allocator's cells west of the die centre

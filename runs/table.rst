@@ -149,6 +149,6 @@ placement is the placer's routability estimate, not a global route.
      - 0 (global route)
      - -19.2 at SS, -38.6 at FF (global route)
      - none
-     - 967 after 11 passes, still routing
+     - 234 after 16 passes, still routing
      - not recorded
      - t6_routed_tree_grid.rst
