@@ -146,28 +146,43 @@ ECO stage repairs hold on the extracted wires of the routed top.
 Detailed route
 --------------
 
-Detailed routing at twelve threads converges more slowly than run T5's, which ended
-without a marker after 28 passes::
+Detailed routing at twelve threads converged far more slowly than run T5's, which ended
+without a marker after 28 passes. It was stopped after 16 passes and 2 h 20 min, at 234
+markers, when the session ended::
 
    T6:  34035, 7952, 5026, 3113, 2467, 2002, 1796, 1582, 1560, 1295, 967, 670, 569,
-        397, 320, 234, ...
+        397, 320, 234
    T5:  23350, 8687, 7063, 1957, 1139, 860, ...
 
-Nearly all markers lie on M2 to M4 among the allocator's cells west of the die centre
-(x 240 to 300 um, y 120 to 160 um), mostly end-of-line keep-outs and shorts. That square
-holds 4,859 cells in run T6 and held 5,192 in run T5, and only 89 of them are clock
-cells, so neither the density nor the tree's buffers explain the difference. The square
-lies just south of counter macros 1 to 3 (x 233 to 266 um, y 149 to 177 um), whose
-grid changed from M5 straps every 2.16 um to every 1.08 um, plus M6 and M7 straps, 1 um
-beyond each macro's edge. That grid is the first suspect, but the cause is not found
-yet.
+From the tenth pass on, each pass took 9 to 16 minutes with its processor time equal to
+its elapsed time, so one worker was left routing alone. Of the 967 markers after the
+tenth pass, 939 lie between x 260 and 280 um, in two bands at y 130 to 137 um and 143 to
+148 um, nearly all on M2 to M4 (end-of-line keep-outs, shorts and spacing). That square
+is the counter logic south of counter macro 3. We read the database of the global route
+stage to find what differs there from run T5:
+
+* The tree's M6 lines cross the square: the trunk at y 146.8 um, which drops to the head
+  of core group 3 at x 270.9 um, the centre line at y 139.1 um and the second level at
+  y 132.1 um. The two marker bands lie on the trunk and the second level.
+* The supply shapes on M2 to M4 in the square are the same as in run T5. The grids
+  differ only on M5 and above.
+* Cell density is alike: the densest 5 um bins of the square hold 83% and 65% of their
+  area in run T6, and 93% and 72% in run T5.
+* The counter macros' denser M5 straps did not starve the nets that cross the macro row.
+  Along the row's middle line, the global route's guides used 19% of the free M5 tracks
+  and 35% of the free M7 tracks (``flow/top/macro_row_crossings.tcl``).
+
+No single change explains the stall. The square was already where run T5's last marker
+cleared. Run T7 therefore lowers the demand there: global placement keeps the square at
+half density, global routing leaves 40% of its M2 to M4 capacity to the detailed router,
+and the counter macros' M5 straps return to run T5's pitch of 2.16 um.
 
 Not done
 --------
 
-* The detailed route had not ended when this record was written, so the ECO, the final
-  stage, the assembled GDS, the sign-off run, flat timing and the flat clock check of
-  run T6 are not done. The tap arrivals above come from the clock routing stage, with
+* The detailed route was stopped at 234 markers, so the ECO, the final stage, the
+  assembled GDS, the sign-off run, flat timing and the flat clock check of run T6 were
+  not done. The tap arrivals above come from the clock routing stage, with
   the signal nets not yet routed.
 * The grid of run T6 was judged by an estimate only.
 * The partition's own skew (119.3 ps at SS before its ECO) was not worked on, so the

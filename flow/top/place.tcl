@@ -37,7 +37,25 @@ buffer_ports
 # oscillates, and the spine's congestion is judged from the global route.
 # The placer's own buffering is not kept: made in early iterations, it left
 # chains of buffers on short nets once the cells had converged.
+create_blockage -region $allocator_centre -max_density 50
+set centre_blockage [lindex [[ord::get_db_block] getBlockages] end]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+
+# The legalizer would take the partial blockage for a hard one, so it is
+# removed once the cells have spread.
+lassign [lmap value $allocator_centre {to_dbu $value}] centre_x1 centre_y1 centre_x2 centre_y2
+set centre_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isCore] && [$box xMin] >= $centre_x1 && [$box xMax] <= $centre_x2
+      && [$box yMin] >= $centre_y1 && [$box yMax] <= $centre_y2} {
+    set centre_area [expr {$centre_area + [to_um [$box dx]] * [to_um [$box dy]]}]
+  }
+}
+puts [format "allocator centre after global placement: %.1f um2 of cells, %.1f%% of its area" $centre_area \
+  [expr {100.0 * $centre_area / (([lindex $allocator_centre 2] - [lindex $allocator_centre 0]) \
+  * ([lindex $allocator_centre 3] - [lindex $allocator_centre 1]))}]]
+odb::dbBlockage_destroy $centre_blockage
 write_db build/top/place/3_1_global.odb
 
 # ELECTRICAL REPAIR AND LEGALIZATION

@@ -48,9 +48,12 @@ add_pdn_connect -grid partition -layers {M7 M8}
 # COUNTER MACROS
 # Supply pins are M4 bars across the macro. M5, M6 and M7 straps over it
 # carry each macro's current from M8 down to the bars. M6 and M7 leave half of
-# each layer over the macro to the spine's wires.
+# each layer over the macro to the spine's wires. M5 pairs stand every 2.16 um,
+# since the nets from the north partitions cross the macro row on M5 and M7
+# and a pair every 1.08 um left the detailed router a hot spot at the row's
+# south edge (run T6).
 define_pdn_grid -macro -name counter -cells fakeregfile_64x64 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid counter -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.67
+add_pdn_stripe -grid counter -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid counter -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid counter -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid counter -layers {M4 M5}

@@ -16,7 +16,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # The balanced database is routed again from the start, since a new session
 # has no routes of its own to estimate from.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+route_adjustments
 file delete -force build/top/route/congestion_balanced.rpt
 global_route -allow_congestion -congestion_report_file build/top/route/congestion_balanced.rpt
 if {[file exists build/top/route/congestion_balanced.rpt] && [file size build/top/route/congestion_balanced.rpt] > 0} {
@@ -42,7 +42,13 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   global_route -start_incremental
   repair_design
+  # The repair estimates every net again, and the tree's nets, which have
+  # wires and no guides, would come out without any. Read after each repair,
+  # their extraction gives the repair the report's clock arrivals: 1,830 hold
+  # endpoints at the fast corner instead of 49 (run T6's database).
+  read_tree_parasitics
   repair_timing -setup -repair_tns 100
+  read_tree_parasitics
   repair_timing -hold -hold_margin 5 -max_buffer_percent 20
   detailed_placement
   global_route -end_incremental -congestion_report_file build/top/route/congestion_repair.rpt

@@ -22,7 +22,7 @@ TOP_ORFS_MAKE   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/confi
 .PHONY: top-views top-synth top-floorplan top-place top-scan top-cts top-hold top-route top-gds top-final
 
 # PARTITION VIEWS
-$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) \
+$(PARTITION_VIEWS)/views.stamp: $(PARTITION_DB) $(PARTITION_SPEF) \
   $(call signature,top_views,$(PARTITION_SDC) flow/partition_views.tcl, \
   PARTITION_DB=$(PARTITION_DB) PARTITION_SPEF=$(PARTITION_SPEF))
 	rm -rf $(PARTITION_VIEWS)/new
@@ -39,8 +39,13 @@ $(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DB) $(PARTITION_SPEF) \
 	  cmp -s $$file $(PARTITION_VIEWS)/$$(basename $$file) || mv $$file $(PARTITION_VIEWS)/; \
 	done
 	rm -rf $(PARTITION_VIEWS)/new
+	touch $@
 
-top-views: $(PARTITION_LEF)
+# The stamp carries the date of the last writing, so views that kept their
+# own older date are not written again on every run.
+$(PARTITION_LEF) $(PARTITION_LIB): $(PARTITION_VIEWS)/views.stamp ;
+
+top-views: $(PARTITION_VIEWS)/views.stamp
 
 # SYNTHESIS
 $(TOP_BUILD)/synth/1_synth.v: $(PARTITION_LEF) \
@@ -99,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T2
+TOP_RUN      ?= T7
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
