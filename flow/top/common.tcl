@@ -36,7 +36,7 @@ proc instances_of {master_name} {
 # The counter logic south of counter macro 3, where the trunk and the centre
 # line cross the spine and the trunk drops to a core group's head, held
 # every late detailed-routing marker of run T6 (x 258 to 280 um, y 130 to
-# 148 um). Placement keeps it at half density, and global routing leaves
+# 148 um). Its cells are legalized with padding, and global routing leaves
 # more of its lower layers to the detailed router.
 set allocator_centre {256.0 128.0 284.0 149.0}
 

@@ -137,7 +137,18 @@ set routed_before [routed_nets]
 set snapshot [design_snapshot]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+
+# HOLD
+# The repairs estimate the nets again, the tree's too, so the extraction is
+# read once more before hold is mended at its endpoints (see
+# hold_endpoints.tcl). Nets that the repairs split keep their old extraction
+# for this step.
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+eco_figures "before the hold cells"
+source flow/top/hold_endpoints.tcl
+fix_hold_at_endpoints 5.0 10.0 $eco_reports/hold_endpoints.txt
+eco_figures "with the hold cells"
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

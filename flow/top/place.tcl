@@ -37,32 +37,44 @@ buffer_ports
 # oscillates, and the spine's congestion is judged from the global route.
 # The placer's own buffering is not kept: made in early iterations, it left
 # chains of buffers on short nets once the cells had converged.
-create_blockage -region $allocator_centre -max_density 50
-set centre_blockage [lindex [[ord::get_db_block] getBlockages] end]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
-
-# The legalizer would take the partial blockage for a hard one, so it is
-# removed once the cells have spread.
-lassign [lmap value $allocator_centre {to_dbu $value}] centre_x1 centre_y1 centre_x2 centre_y2
-set centre_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isCore] && [$box xMin] >= $centre_x1 && [$box xMax] <= $centre_x2
-      && [$box yMin] >= $centre_y1 && [$box yMax] <= $centre_y2} {
-    set centre_area [expr {$centre_area + [to_um [$box dx]] * [to_um [$box dy]]}]
-  }
-}
-puts [format "allocator centre after global placement: %.1f um2 of cells, %.1f%% of its area" $centre_area \
-  [expr {100.0 * $centre_area / (([lindex $allocator_centre 2] - [lindex $allocator_centre 0]) \
-  * ([lindex $allocator_centre 3] - [lindex $allocator_centre 1]))}]]
-odb::dbBlockage_destroy $centre_blockage
 write_db build/top/place/3_1_global.odb
 
 # ELECTRICAL REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 read_sdc $::env(TOP_SDC)
+
+# ALLOCATOR CENTRE
+# A placement blockage of half density there made the global placer diverge
+# (GPL-0305), so the legalizer spreads the cells instead: each cell in the
+# square takes a site of padding on either side.
+lassign [lmap value $allocator_centre {to_dbu $value}] centre_x1 centre_y1 centre_x2 centre_y2
+proc centre_cells {} {
+  upvar #0 centre_x1 x1 centre_y1 y1 centre_x2 x2 centre_y2 y2
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isCore] && ![[$inst getMaster] isEndCap] && ![string match TAPCELL* [[$inst getMaster] getName]]
+        && [$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc centre_density {} {
+  set area 0.0
+  foreach inst [centre_cells] {
+    set box [$inst getBBox]
+    set area [expr {$area + [to_um [$box getDX]] * [to_um [$box getDY]]}]
+  }
+  lassign $::allocator_centre x1 y1 x2 y2
+  expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}
+}
+puts [format "allocator centre before legalization: %.1f%% of its area in cells" [centre_density]]
+set_placement_padding -instances [lmap inst [centre_cells] {sta::find_instance [$inst getName]}] -left 1 -right 1
 detailed_placement
+puts [format "allocator centre after legalization: %.1f%% of its area in cells" [centre_density]]
 optimize_mirroring
 set violations [check_placement -verbose]
 if {$violations > 0} {
@@ -101,6 +113,16 @@ puts [format "standard cells %d, %.1f um2 (taps and end caps excluded)" $count $
 # partitions here and overflow in every extra iteration, until the global
 # route stage moves their strip cells to the channels. The estimate stops
 # after five.
+# The unbuffered clocks are set aside, since the tree stage builds and routes
+# them: in run T7 the clock of 5,376 pins stopped the estimate in its first
+# extra iteration (GRT-0229). After the electrical repair they are the only
+# nets with more than 1,000 pins.
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getITerms]] > 1000} {
+    puts "set aside for the estimate: [$net getName], [llength [$net getITerms]] pins"
+    $net setSpecial
+  }
+}
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose -congestion_iterations 5 \
   -congestion_report_file build/top/place/congestion.rpt

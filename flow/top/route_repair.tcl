@@ -44,12 +44,15 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   repair_design
   # The repair estimates every net again, and the tree's nets, which have
   # wires and no guides, would come out without any. Read after each repair,
-  # their extraction gives the repair the report's clock arrivals: 1,830 hold
-  # endpoints at the fast corner instead of 49 (run T6's database).
+  # their extraction gives the repair the report's clock arrivals.
   read_tree_parasitics
   repair_timing -setup -repair_tns 100
+  # Hold is mended at its endpoints, from the report's view of the tree
+  # (hold_endpoints.tcl).
+  estimate_parasitics -global_routing
   read_tree_parasitics
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+  source flow/top/hold_endpoints.tcl
+  fix_hold_at_endpoints 5.0 10.0 build/top/reports/hold_endpoints_global_route.txt
   detailed_placement
   global_route -end_incremental -congestion_report_file build/top/route/congestion_repair.rpt
   if {[file exists build/top/route/congestion_repair.rpt] && [file size build/top/route/congestion_repair.rpt] > 0} {

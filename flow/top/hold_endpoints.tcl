@@ -1,0 +1,97 @@
+# HOLD AT ENDPOINTS
+# repair_timing estimates the nets again before it repairs hold, and its
+# view of the tree's long nets then differs from their extraction: on run
+# T6's global route it stopped at -7.7 ps at FF where the report, with the
+# tree's extraction, read -38.6 ps on 1,021 endpoints. The misses that
+# remain are therefore mended from the report's own view. Each endpoint with
+# less than the margin gets a chain of delay cells in front of its pin, long
+# enough for the fast corner's miss and the slow corner's, and only as long
+# as the slow corner's setup slack allows.
+
+# Delay of each cell at SS and FF in ps, lightly loaded (Liberty tables)
+set hold_cells {
+  HB4xp67_ASAP7_75t_R 74.0 37.0
+  HB2xp67_ASAP7_75t_R 42.0 21.0
+  HB1xp67_ASAP7_75t_R 28.0 14.0
+}
+
+proc endpoint_slack {pin side corner} {
+  set ends [find_timing_paths -to $pin -path_delay $side -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  expr {[[lindex $ends 0] slack] * 1e12}
+}
+
+# A chain for the larger of both misses, from the longest cell down
+proc hold_chain {need_fast need_slow room} {
+  set chain {}
+  set fast 0.0
+  set slow 0.0
+  foreach {cell cell_slow cell_fast} $::hold_cells {
+    while {($fast < $need_fast || $slow < $need_slow) && $slow + $cell_slow <= $room
+           && ($fast + $cell_fast <= $need_fast + 14.0 || $cell eq "HB1xp67_ASAP7_75t_R")} {
+      lappend chain $cell
+      set fast [expr {$fast + $cell_fast}]
+      set slow [expr {$slow + $cell_slow}]
+    }
+  }
+  list $chain $fast $slow
+}
+
+proc fix_hold_at_endpoints {margin setup_margin report} {
+  # Path ends do not outlive the next search, so their pins are taken at once.
+  set targets [dict create]
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      dict set targets [get_full_name [$end pin]] [$end pin]
+    }
+  }
+  set out [open $report w]
+  puts $out [format "%-70s %8s %8s %8s  %s" endpoint fast_ps slow_ps setup_ps chain]
+  set serial 0
+  set mended 0
+  set short 0
+  set skipped 0
+  foreach {name pin} $targets {
+    set fast [endpoint_slack $pin min fast]
+    if {[string first / $name] < 0} {
+      puts $out [format "%-70s %8.1f %8s %8s  port, left to the repair" $name $fast - -]
+      incr skipped
+      continue
+    }
+    set slow [endpoint_slack $pin min slow]
+    set setup [endpoint_slack $pin max slow]
+    set need_fast [expr {$margin - $fast}]
+    set need_slow [expr {max(0.0, $margin - $slow)}]
+    if {$need_fast <= 0.0 && $need_slow <= 0.0} {
+      puts $out [format "%-70s %8.1f %8.1f %8.1f  met after earlier cells" $name $fast $slow $setup]
+      continue
+    }
+    lassign [hold_chain $need_fast $need_slow [expr {$setup - $setup_margin}]] chain chain_fast chain_slow
+    if {[llength $chain] == 0} {
+      puts $out [format "%-70s %8.1f %8.1f %8.1f  no room" $name $fast $slow $setup]
+      incr skipped
+      continue
+    }
+    if {$chain_fast < $need_fast || $chain_slow < $need_slow} {
+      incr short
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set x [to_um $x]
+    set y [to_um $y]
+    foreach cell $chain {
+      incr serial
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name hold_endpoint_$serial -net_name hold_endpoint_net_$serial
+    }
+    incr mended
+    puts $out [format "%-70s %8.1f %8.1f %8.1f  %s" $name $fast $slow $setup [join $chain " "]]
+  }
+  close $out
+  puts "hold at endpoints: [dict size $targets] under $margin ps at FF or SS, $mended given $serial delay cells\
+    ($short of them short of the setup room), $skipped left"
+  return $serial
+}
