@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T6 made this table from the top's clock tree stage, with wire parasitics estimated from placement and the partition insertion taken from the partition's slow view.
+Run T7 made this table from the top's clock tree stage, with wire parasitics estimated from placement and the partition insertion taken from the partition's slow view.
 
 .. list-table::
    :header-rows: 1
@@ -13,44 +13,44 @@ Run T6 made this table from the top's clock tree stage, with wire parasitics est
      - SS arrival less the SS mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 342.7
-     - 249.5
-     - +0.9
+     - 342.4
+     - 249.2
+     - +0.7
    * - ``clock_tap_1``
      - u_partition_1
-     - 343.3
-     - 250.1
-     - +1.5
+     - 343.0
+     - 249.7
+     - +1.3
    * - ``clock_tap_2``
      - u_partition_2
-     - 342.6
-     - 249.5
-     - +0.8
+     - 343.2
+     - 249.9
+     - +1.5
    * - ``clock_tap_3``
      - u_partition_3
      - 342.1
-     - 249.0
-     - +0.4
+     - 248.9
+     - +0.5
    * - ``clock_tap_4``
      - u_partition_4
-     - 340.8
-     - 247.7
-     - -1.0
+     - 340.5
+     - 247.4
+     - -1.2
    * - ``clock_tap_5``
      - u_partition_5
-     - 341.4
-     - 248.2
-     - -0.4
+     - 341.1
+     - 247.9
+     - -0.6
    * - ``clock_tap_6``
      - u_partition_6
-     - 341.0
-     - 247.9
-     - -0.8
+     - 340.8
+     - 247.6
+     - -0.9
    * - ``clock_tap_7``
      - u_partition_7
-     - 340.3
-     - 247.2
-     - -1.5
+     - 340.2
+     - 247.1
+     - -1.4
 
-At SS the taps arrive at 341.8 ps on average and lie within 3.0 ps of each other.
-At FF the taps arrive at 248.7 ps on average and lie within 2.8 ps of each other.
+At SS the taps arrive at 341.6 ps on average and lie within 2.9 ps of each other.
+At FF the taps arrive at 248.5 ps on average and lie within 2.8 ps of each other.

@@ -144,11 +144,22 @@ placement is the placer's routability estimate, not a global route.
    * - T6
      - chimbote_a2a
      - f9eb7c1
-     - clock routing, global route, detailed route under way
+     - clock routing, global route, detailed route stopped
      - +30.5 after repair (global route)
      - 0 (global route)
      - -19.2 at SS, -38.6 at FF (global route)
      - none
-     - 234 after 16 passes, still routing
+     - 234 after 16 passes, stopped
      - not recorded
      - t6_routed_tree_grid.rst
+   * - T7
+     - chimbote_a2a
+     - 4e68707
+     - global route, detailed route stopped
+     - +26.4 after repair (global route)
+     - 0 (global route)
+     - -0.7 at SS, -28.8 at FF (global route)
+     - none
+     - 3,108 after 15 passes, stopped
+     - not recorded
+     - t7_centre_and_endpoint_hold.rst

@@ -36,16 +36,8 @@ proc instances_of {master_name} {
 # The counter logic south of counter macro 3, where the trunk and the centre
 # line cross the spine and the trunk drops to a core group's head, held
 # every late detailed-routing marker of run T6 (x 258 to 280 um, y 130 to
-# 148 um). Its cells are legalized with padding, and global routing leaves
-# more of its lower layers to the detailed router.
+# 148 um). Its cells are legalized with padding.
 set allocator_centre {256.0 128.0 284.0 149.0}
-
-proc route_adjustments {} {
-  set_global_routing_layer_adjustment M2-M7 0.15
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $::allocator_centre -layer $layer -adjustment 0.4
-  }
-}
 
 # PARTITIONS
 proc find_partitions {} {

@@ -143,12 +143,15 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 # read once more before hold is mended at its endpoints (see
 # hold_endpoints.tcl). Nets that the repairs split keep their old extraction
 # for this step.
-read_spef -corner slow $eco_spef
-read_spef -corner fast $eco_spef
-eco_figures "before the hold cells"
 source flow/top/hold_endpoints.tcl
-fix_hold_at_endpoints 5.0 10.0 $eco_reports/hold_endpoints.txt
-eco_figures "with the hold cells"
+foreach round {1 2 3} {
+  read_spef -corner slow $eco_spef
+  read_spef -corner fast $eco_spef
+  eco_figures "hold round $round"
+  if {[fix_hold_at_endpoints 5.0 10.0 $eco_reports/hold_endpoints_$round.txt] == 0} {
+    break
+  }
+}
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {
@@ -160,7 +163,7 @@ puts "ECO: $touched nets touched by the repair, $cleared of them lose their wire
 # GLOBAL ROUTE OF THE CHANGED NETS
 # The global router skips every net that still has a detailed wire, so this
 # routes only the touched nets and gives them fresh guides.
-route_adjustments
+set_global_routing_layer_adjustment M2-M7 0.15
 global_route -allow_congestion -congestion_report_file $eco_reports/eco_congestion.rpt
 set unrouted 0
 foreach net [$block getNets] {

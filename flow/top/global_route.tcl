@@ -93,7 +93,7 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
-route_adjustments
+set_global_routing_layer_adjustment M2-M7 0.15
 file delete -force build/top/route/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file build/top/route/congestion.rpt
 if {[file exists build/top/route/congestion.rpt] && [file size build/top/route/congestion.rpt] > 0} {

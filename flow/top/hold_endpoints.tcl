@@ -40,6 +40,20 @@ proc hold_chain {need_fast need_slow room} {
   list $chain $fast $slow
 }
 
+# Names continue from the highest in the database, since the global route
+# stage and the ECO both add cells.
+proc next_hold_serial {} {
+  if {![info exists ::hold_serial]} {
+    set ::hold_serial 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^hold_endpoint_(\d+)$} [$inst getName] -> number]} {
+        set ::hold_serial [expr {max($::hold_serial, $number)}]
+      }
+    }
+  }
+  incr ::hold_serial
+}
+
 proc fix_hold_at_endpoints {margin setup_margin report} {
   # Path ends do not outlive the next search, so their pins are taken at once.
   set targets [dict create]
@@ -51,23 +65,29 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
   }
   set out [open $report w]
   puts $out [format "%-70s %8s %8s %8s  %s" endpoint fast_ps slow_ps setup_ps chain]
-  set serial 0
+  set cells 0
   set mended 0
   set short 0
   set skipped 0
+  # All slacks are read before the first cell goes in. Once the netlist
+  # changes, later readings in the same session drifted: on run T6's database
+  # 53 endpoints read as met partway through and missed by up to 27 ps when
+  # the tree's extraction was read again.
+  set measured {}
   foreach {name pin} $targets {
-    set fast [endpoint_slack $pin min fast]
+    lappend measured [list $name $pin [endpoint_slack $pin min fast] [endpoint_slack $pin min slow] \
+      [endpoint_slack $pin max slow]]
+  }
+  foreach entry $measured {
+    lassign $entry name pin fast slow setup
     if {[string first / $name] < 0} {
-      puts $out [format "%-70s %8.1f %8s %8s  port, left to the repair" $name $fast - -]
+      puts $out [format "%-70s %8.1f %8.1f %8.1f  port, left to the repair" $name $fast $slow $setup]
       incr skipped
       continue
     }
-    set slow [endpoint_slack $pin min slow]
-    set setup [endpoint_slack $pin max slow]
     set need_fast [expr {$margin - $fast}]
     set need_slow [expr {max(0.0, $margin - $slow)}]
     if {$need_fast <= 0.0 && $need_slow <= 0.0} {
-      puts $out [format "%-70s %8.1f %8.1f %8.1f  met after earlier cells" $name $fast $slow $setup]
       continue
     }
     lassign [hold_chain $need_fast $need_slow [expr {$setup - $setup_margin}]] chain chain_fast chain_slow
@@ -83,7 +103,8 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
     set x [to_um $x]
     set y [to_um $y]
     foreach cell $chain {
-      incr serial
+      incr cells
+      set serial [next_hold_serial]
       insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
         -location [list $x $y] -buffer_name hold_endpoint_$serial -net_name hold_endpoint_net_$serial
     }
@@ -91,7 +112,7 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
     puts $out [format "%-70s %8.1f %8.1f %8.1f  %s" $name $fast $slow $setup [join $chain " "]]
   }
   close $out
-  puts "hold at endpoints: [dict size $targets] under $margin ps at FF or SS, $mended given $serial delay cells\
+  puts "hold at endpoints: [dict size $targets] under $margin ps at FF or SS, $mended given $cells delay cells\
     ($short of them short of the setup room), $skipped left"
-  return $serial
+  return $cells
 }

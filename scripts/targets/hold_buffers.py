@@ -9,9 +9,10 @@ odb = common.database_module(__file__)
 options = common.arguments("Area of hold-repair buffers per level and flat", ["partition", "top"])
 PARTITION = "dispatch_partition"
 
-# The resizer names every buffer that repair_timing -hold inserts hold<N> (RSZ-0032 counts them).
-# A kit hold buffer under any other name means the rule no longer holds, so it fails the check.
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# The resizer names every buffer that repair_timing -hold inserts hold<N> (RSZ-0032 counts them),
+# and the top's endpoint hold step names its delay cells hold_endpoint_<N>. A kit hold buffer
+# under any other name means the rule no longer holds, so it fails the check.
+HOLD_NAME = re.compile(r"(^|/)(hold|hold_endpoint_)\d+$")
 HOLD_MASTER = re.compile(r"^HB\d")
 
 
