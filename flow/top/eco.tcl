@@ -163,7 +163,9 @@ puts "ECO: $touched nets touched by the repair, $cleared of them lose their wire
 # GLOBAL ROUTE OF THE CHANGED NETS
 # The global router skips every net that still has a detailed wire, so this
 # routes only the touched nets and gives them fresh guides.
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -allow_congestion -congestion_report_file $eco_reports/eco_congestion.rpt
 set unrouted 0
 foreach net [$block getNets] {

@@ -93,7 +93,13 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+# M2 and M3 serve the cells' pin access first. At the flat 0.15 of runs T6 and T7, the
+# global route's M2 guides in the allocator centre outnumbered its free M2 tracks
+# (97 to 119% in the rows where the detailed route stalled, against under 56% in the
+# spine elsewhere), so the global router is given less of both layers.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
 file delete -force build/top/route/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file build/top/route/congestion.rpt
 if {[file exists build/top/route/congestion.rpt] && [file size build/top/route/congestion.rpt] > 0} {

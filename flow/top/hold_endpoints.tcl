@@ -85,6 +85,12 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
       incr skipped
       continue
     }
+    # The root gate and the frozen tree buffers take no cell in front of them
+    if {[[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} {
+      puts $out [format "%-70s %8.1f %8.1f %8.1f  fixed cell, left" $name $fast $slow $setup]
+      incr skipped
+      continue
+    }
     set need_fast [expr {$margin - $fast}]
     set need_slow [expr {max(0.0, $margin - $slow)}]
     if {$need_fast <= 0.0 && $need_slow <= 0.0} {

@@ -37,7 +37,10 @@ buffer_ports
 # oscillates, and the spine's congestion is judged from the global route.
 # The placer's own buffering is not kept: made in early iterations, it left
 # chains of buffers on short nets once the cells had converged.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+# The target density of 0.45 (0.60 up to run T7) keeps the allocator centre,
+# the densest logic of the top, at about 46% cells and 11 pins per um2
+# instead of 52% and 13.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.45
 write_db build/top/place/3_1_global.odb
 
 # ELECTRICAL REPAIR AND LEGALIZATION

@@ -16,7 +16,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # The balanced database is routed again from the start, since a new session
 # has no routes of its own to estimate from.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
 file delete -force build/top/route/congestion_balanced.rpt
 global_route -allow_congestion -congestion_report_file build/top/route/congestion_balanced.rpt
 if {[file exists build/top/route/congestion_balanced.rpt] && [file size build/top/route/congestion_balanced.rpt] > 0} {
