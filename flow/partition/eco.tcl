@@ -100,6 +100,8 @@ set before [eco_figures "before the ECO"]
 # extracted parasitics.
 est::set_parasitics_src placement
 set snapshot [design_snapshot]
+source flow/partition/skew_trim.tcl
+trim_clock_skew slow $skew_window $skew_trim_rounds $skew_trim_buffer $build/reports/skew_trim.txt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -142,4 +144,8 @@ write_spef $build/reports/eco_after.spef
 read_spef -corner slow $build/reports/eco_after.spef
 read_spef -corner fast $build/reports/eco_after.spef
 set after [eco_figures "after the ECO"]
+lassign [register_arrivals slow] mean arrivals
+lassign [arrival_spread $arrivals] low high
+lappend after [format "after the ECO: registers at SS from %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+  $low $high $mean [expr {$high - $low}]]
 puts [join [concat $before $after] "\n"]

@@ -101,7 +101,7 @@ partition-final: $(PARTITION_BUILD)/final/6_final.gds $(PARTITION_BUILD)/synth/1
 # Slew, setup and hold repair on the extracted parasitics of the routed partition. Extraction runs
 # in a session of its own, and only the nets that the repair changes are routed again.
 $(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb \
-  $(call signature,partition_eco,flow/partition/eco.tcl flow/partition/eco_extract.tcl $(PARTITION_SDC) \
+  $(call signature,partition_eco,flow/partition/eco.tcl flow/partition/eco_extract.tcl flow/partition/skew_trim.tcl $(PARTITION_SDC) \
   flow/common/liberty.tcl $(PARTITION_SETTINGS))
 	$(call partition_stage,eco_extract)
 	$(call partition_stage,eco)
