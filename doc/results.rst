@@ -20,13 +20,13 @@ so those paths are estimates.
      - bench ``test=single_destination``, ``test=four_destinations``
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
-     - setup +24.7 ps, hold +7.1 ps at FF
-     - P5, sign-off (SIGNOFF PASS)
+     - setup +24.8 ps, hold +0.6 ps at FF
+     - P6, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - setup -88.6 ps on 36 endpoints, hold -31.3 ps at SS, -36.9 ps at FF on 421
-       endpoints
-     - T5, sign-off
+     - setup -115.2 ps on 159 endpoints, hold -100.2 ps at SS, -47.3 ps at FF on 41
+       endpoints, without the ECO
+     - T8, sign-off
    * - Flat setup and hold across both levels
      - as above
      - setup -88.6 ps at SS, hold -32.8 ps at SS and -35.6 ps at FF on 153 endpoints
@@ -49,30 +49,32 @@ so those paths are estimates.
      - P4, T5, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - 752.2 ps flat at SS with OCV, latest at the counter macros
+     - 752.2 ps flat at SS with OCV, latest at the counter macros; not measured on run
+       T8
      - T5 and P4, clock script
    * - Clock skew
      - at most 100 ps
-     - 228.0 ps flat at SS with OCV
-     - T5 and P4, clock script
+     - 228.0 ps flat at SS with OCV; the partition's own registers 89.1 ps at SS with OCV
+       in its slow view (run P5: 119.5 ps)
+     - T5 and P4, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
-     - 36.2 ps flat at SS with OCV (34.2 ps in the final stage's table); 4.2 ps on the
-       tree's own extracted wires in run T6
-     - T5, clock script; T6, clock routing stage
+     - 18.9 ps at SS in the routed top's table, with 11 tree nets open; 3.9 ps on the
+       tree's own extracted wires; 36.2 ps flat at SS with OCV in run T5
+     - T8, final stage and clock routing stage; T5, clock script
    * - Idle standard-cell power
      - at most 15% of full load
      - 7.82% (7.913 mW idle, 101.140 mW full load, flat at SS, macros left out)
      - P4, T5, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
-     - partition 0.370% (VDD) and 0.356% (VSS); top 6.28% (VDD) and 5.18% (VSS), and
-       1.42% (VDD) estimated for the grid of run T6
-     - P5, T5, sign-off; T6 grid estimate
+     - partition 0.370% (VDD) and 0.356% (VSS); top 1.48% (VDD) and 1.23% (VSS)
+     - P6, sign-off; T8, sign-off's grid and drop checks alone on the final stage with
+       its supply fix
    * - Slew
      - 320 ps
-     - partition met (worst 281.1 ps at SS); top 1,139 pins over at SS, up to 480 ps
-     - P5, T5, sign-off
+     - partition met; top 1,114 pins over at SS without the ECO, up to 1.036 ns
+     - P6, T8, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

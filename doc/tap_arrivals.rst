@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T7 made this table from the top's clock tree stage, with wire parasitics estimated from placement and the partition insertion taken from the partition's slow view.
+Run T8 made this table from the routed top, with parasitics extracted by OpenRCX from its routing.
 
 .. list-table::
    :header-rows: 1
@@ -13,44 +13,44 @@ Run T7 made this table from the top's clock tree stage, with wire parasitics est
      - SS arrival less the SS mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 342.4
-     - 249.2
-     - +0.7
+     - 216.6
+     - 136.6
+     - -8.5
    * - ``clock_tap_1``
      - u_partition_1
-     - 343.0
-     - 249.7
-     - +1.3
+     - 220.7
+     - 140.0
+     - -4.4
    * - ``clock_tap_2``
      - u_partition_2
-     - 343.2
-     - 249.9
-     - +1.5
+     - 233.8
+     - 150.7
+     - +8.7
    * - ``clock_tap_3``
      - u_partition_3
-     - 342.1
-     - 248.9
-     - +0.5
+     - 233.1
+     - 151.0
+     - +8.0
    * - ``clock_tap_4``
      - u_partition_4
-     - 340.5
-     - 247.4
-     - -1.2
+     - 214.9
+     - 134.9
+     - -10.3
    * - ``clock_tap_5``
      - u_partition_5
-     - 341.1
-     - 247.9
-     - -0.6
+     - 218.8
+     - 138.3
+     - -6.3
    * - ``clock_tap_6``
      - u_partition_6
-     - 340.8
-     - 247.6
-     - -0.9
+     - 231.7
+     - 148.3
+     - +6.5
    * - ``clock_tap_7``
      - u_partition_7
-     - 340.2
-     - 247.1
-     - -1.4
+     - 231.5
+     - 149.4
+     - +6.3
 
-At SS the taps arrive at 341.6 ps on average and lie within 2.9 ps of each other.
-At FF the taps arrive at 248.5 ps on average and lie within 2.8 ps of each other.
+At SS the taps arrive at 225.1 ps on average and lie within 18.9 ps of each other.
+At FF the taps arrive at 143.6 ps on average and lie within 16.1 ps of each other.

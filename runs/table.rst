@@ -163,3 +163,25 @@ placement is the placer's routability estimate, not a global route.
      - 3,108 after 15 passes, stopped
      - not recorded
      - t7_centre_and_endpoint_hold.rst
+   * - P6
+     - dispatch_partition
+     - f9eb7c1
+     - run P5's route, ECO with the skew trim, GDS, sign-off run (SIGNOFF PASS)
+     - +24.8 (sign-off, extracted)
+     - 0
+     - +0.6 at FF (sign-off, extracted)
+     - none
+     - 0
+     - 5,299 without macros
+     - p6_partition_skew_trim.rst
+   * - T8
+     - chimbote_a2a
+     - f9eb7c1
+     - global route, detailed route, final stage and sign-off run without the ECO
+     - -115.2 (sign-off, extracted)
+     - 5,181 (sign-off)
+     - -100.2 at SS, -47.3 at FF (sign-off)
+     - none
+     - 0 after 17 passes; 11 tree nets open
+     - not recorded
+     - t8_pin_access_global_route.rst

@@ -397,10 +397,12 @@ if {$violations > 0} {
   error "$violations placement violations"
 }
 # FROZEN TREE
-# The tree's buffers keep their sites and cells from here on, since the
-# clock routing stage routes their nets ahead of every signal.
+# The tree's buffers and the register groups' heads keep their sites and
+# cells from here on, since the clock routing stage routes their nets ahead
+# of every signal. In run T8 the heads were still free, later legalization
+# moved some of them, and 11 of the tree's nets came out open at their pins.
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk_\d+|centre|pair_\w+|column_\d+|tap_\d+)$} [$inst getName]] || $inst eq $root_gate} {
+  if {[regexp {^clock_(trunk_\d+|centre|pair_\w+|column_\d+|tap_\d+|\w+_head)$} [$inst getName]] || $inst eq $root_gate} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }

@@ -15,7 +15,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-set_routing_layers -signal M2-M7 -clock M6-M7
+# Clock nets that the ECO routes again may use every signal layer. Held to M6
+# and M7, the trunk's new guides in run T8's ECO missed a head's pin and the
+# router stopped at its end (DRT-0206).
+set_routing_layers -signal M2-M7 -clock M2-M7
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]

@@ -24,7 +24,19 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   error "$violations placement violations"
 }
+# global_connect skips cells marked do-not-touch (ODB-0383), which left the
+# tree's 32 supply pins of run T8 on no net. The mark is lifted around it.
+set frozen {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend frozen $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $frozen {
+  $inst setDoNotTouch 1
+}
 
 # NET NAMES
 # A net that keeps a port's name while the port drives or loads another net
