@@ -197,4 +197,9 @@ Not done
 * The frozen heads of the clock tree stage have not been through a run.
 * The run started from the partition's clock tree stage views; a clean ``make`` places
   the top on the final views and would give other figures.
-* Flat timing and the flat clock check were not run on run T8.
+* Flat timing and the flat clock check stopped on run T8's sign-off parasitics, as they
+  should on a tree with open nets::
+
+     FAIL SS func: the session did not complete: Error: session.tcl, 18 11 loaded nets have no parasitics, such as partial:clock_column_1/Y
+
+  Their last figures remain those of runs P4 and T5.
