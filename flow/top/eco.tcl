@@ -138,6 +138,8 @@ est::set_parasitics_src placement
 eco_figures "with the repair's estimates"
 set routed_before [routed_nets]
 set snapshot [design_snapshot]
+source flow/top/fixed_pins.tcl
+set fixed_pin_nets [hold_fixed_pin_nets]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 
@@ -155,6 +157,7 @@ foreach round {1 2 3} {
     break
   }
 }
+release_fixed_pin_nets $fixed_pin_nets
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations > 0} {

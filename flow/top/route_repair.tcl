@@ -43,6 +43,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # brought up to date incrementally.
 if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   global_route -start_incremental
+  source flow/top/fixed_pins.tcl
+  set fixed_pin_nets [hold_fixed_pin_nets]
   repair_design
   # The repair estimates every net again, and the tree's nets, which have
   # wires and no guides, would come out without any. Read after each repair,
@@ -55,6 +57,7 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   read_tree_parasitics
   source flow/top/hold_endpoints.tcl
   fix_hold_at_endpoints 5.0 10.0 build/top/reports/hold_endpoints_global_route.txt
+  release_fixed_pin_nets $fixed_pin_nets
   detailed_placement
   global_route -end_incremental -congestion_report_file build/top/route/congestion_repair.rpt
   if {[file exists build/top/route/congestion_repair.rpt] && [file size build/top/route/congestion_repair.rpt] > 0} {

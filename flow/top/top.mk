@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T8
+TOP_RUN      ?= T9
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -153,7 +153,7 @@ $(TOP_BUILD)/route/5_0_global_route.odb: $(TOP_BUILD)/route/4_5_clock_route.odb 
 	$(call top_step,global_route)
 
 $(TOP_BUILD)/route/5_1_global_route.odb: $(TOP_BUILD)/route/5_0_global_route.odb \
-  $(call signature,top_route_repair,flow/top/route_repair.tcl flow/top/hold_endpoints.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  $(call signature,top_route_repair,flow/top/route_repair.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl flow/top/libraries.tcl \
   flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/balance.tcl flow/top/spine_cuts.tcl $(TOP_SDC))
 	$(call top_step,route_repair)
 
@@ -165,7 +165,7 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # Slew, setup and hold repair on the extracted parasitics of the routed top;
 # only the nets that it changes are routed again.
 $(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb \
-  $(call signature,top_eco,flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
+  $(call signature,top_eco,flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   flow/top/crossings.tcl flow/top/eco_extract.tcl $(TOP_SDC))
 	@mkdir -p $(dir $@)
 	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(TOP_BUILD)/route/5_3_eco_extract.log 2>&1 \
