@@ -1869,6 +1869,75 @@ module chimbote_a2a_tb;
     end
   endtask
 
+  // A rank takes the open region with the most reserved slots, ties to the lower bank. With
+  // tx_ready low, three rounds of eight on one destination fill the output register, a beat buffer
+  // and a decided region that may not reopen, so three more records open a round in another bank.
+  // Once the held beats are out, the first region is open again and empty, and the next five
+  // records must still join the round of three. Every beat then carries eight, and that round
+  // leaves by count, long before its TIMEOUT.
+  localparam int FULLEST_ROW = 51;
+
+  task automatic offer_on_every_port(input int records);
+    for (int i = 0; i < records; i++) begin
+      for (int port = 0; port < port_total; port++) begin
+        offer_record(port, row_record(FULLEST_ROW));
+      end
+      wait_offers_taken(100);
+    end
+  endtask
+
+  task automatic fullest_region_first();
+    int rank;
+    int short_before;
+    int partial_cycle;
+    int waited;
+    rank = $urandom_range(DESTINATIONS - 1);
+    register_write(ADDRESS_BROADCAST + 16'(FULLEST_ROW), {4'd0, uniform_row(rank)});
+    for (int port = 0; port < port_total; port++) begin
+      table_rows[port][FULLEST_ROW] = uniform_row(rank);
+    end
+    short_before = short_beats;
+
+    // three full rounds held back
+    set_ready(READY_LOW);
+    for (int round = 0; round < 3; round++) begin
+      offer_on_every_port(8);
+      wait_cycles(32);
+    end
+
+    // a partial round elsewhere
+    partial_cycle = cycle;
+    offer_on_every_port(3);
+    wait_cycles(32);
+
+    // held beats out
+    set_ready(READY_HIGH);
+    waited = 0;
+    while (outstanding != 3 * port_total && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding != 3 * port_total) begin
+      fail($sformatf("%0d records outstanding after the held rounds of eight, expected %0d", outstanding,
+                     3 * port_total));
+    end
+
+    // five records fill the partial round
+    offer_on_every_port(5);
+    while (outstanding != 0 && cycle - partial_cycle < timeout_value) begin
+      @(posedge clk);
+    end
+    if (outstanding != 0) begin
+      fail($sformatf("%0d records of dest %0d not sent %0d cycles after their round opened, so the round of three did not fill to eight",
+                     outstanding, rank, timeout_value));
+    end
+    drain(timeout_value + 300);
+    if (short_beats != short_before) begin
+      fail($sformatf("%0d beats of fewer than eight to dest %0d, where every round fills the fullest region",
+                     short_beats - short_before, rank));
+    end
+  endtask
+
   task automatic run_backpressure();
     load_tables(TABLE_RANDOM);
     set_pattern(PATTERN_RANDOM);
@@ -1883,6 +1952,7 @@ module chimbote_a2a_tb;
     wait_cycles(1000);
     drain(2000);
     single_port_hold(3, $urandom_range(DESTINATIONS - 1));
+    fullest_region_first();
     status_depth = 1;
   endtask
 
