@@ -2,10 +2,12 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
+source flow/top/eco_common.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/top/route/5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/top/route/5_3_eco.odb"}]
 set eco_reports [file dirname $eco_output]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/top/route/eco_before.spef"}]
+set eco_placed [expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "build/top/route/5_3_eco_placed.odb"}]
 read_db $eco_input
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
@@ -15,43 +17,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-# Clock nets that the ECO routes again may use every signal layer. Held to M6
-# and M7, the trunk's new guides in run T8's ECO missed a head's pin and the
-# router stopped at its end (DRT-0206).
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
-
-proc routed_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-proc eco_figures {label} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines "$label: [corner_slack $corner max]"
-    lappend lines "$label: [corner_slack $corner min]"
-  }
-  set slew [sta::max_slew_violation_count]
-  lappend lines "$label: $slew slew violators at the loaded corners"
-  puts [join $lines "\n"]
-  return $lines
-}
 
 # SNAPSHOT
 # The repair's changes are found by comparing each cell's site, orientation
@@ -136,7 +105,6 @@ report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew
 # nets do not have (RSZ-0074 in run T5).
 est::set_parasitics_src placement
 eco_figures "with the repair's estimates"
-set routed_before [routed_nets]
 set snapshot [design_snapshot]
 source flow/top/fixed_pins.tcl
 set fixed_pin_nets [hold_fixed_pin_nets]
@@ -166,38 +134,4 @@ if {$violations > 0} {
 lassign [clear_changed_wires $snapshot] touched cleared
 puts "ECO: $touched nets touched by the repair, $cleared of them lose their wires"
 
-# GLOBAL ROUTE OF THE CHANGED NETS
-# The global router skips every net that still has a detailed wire, so this
-# routes only the touched nets and gives them fresh guides.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -allow_congestion -congestion_report_file $eco_reports/eco_congestion.rpt
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "ECO: $routed_before nets routed before the repair, $unrouted to route"
-
-# DETAILED ROUTE OF THE CHANGED NETS
-set_thread_count 12
-detailed_route -output_drc $eco_reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set markers [detailed_route_num_drvs]
-set_thread_count 4
-puts "ECO: $markers routing markers"
-write_db $eco_output
-if {$markers > 0} {
-  error "$markers routing markers remain after the ECO, see $eco_reports/eco_drc.rpt"
-}
-
-# FIGURES ON THE NEW WIRES
-extract_and_read $eco_reports/eco_after.spef
-set after [eco_figures "after the ECO"]
-report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew_after.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $eco_reports/eco_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
-  >> $eco_reports/eco_timing.rpt
-puts [join [concat $before $after] "\n"]
+write_db $eco_placed

@@ -166,11 +166,27 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # only the nets that it changes are routed again.
 $(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb \
   $(call signature,top_eco,flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
-  flow/top/crossings.tcl flow/top/eco_extract.tcl $(TOP_SDC))
+  flow/top/crossings.tcl flow/top/eco_extract.tcl flow/top/eco_common.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC))
 	@mkdir -p $(dir $@)
 	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(TOP_BUILD)/route/5_3_eco_extract.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/route/5_3_eco_extract.log; exit 1; }
 	$(call top_step,eco)
+	# Only the changed nets are routed first. Where a kept wire leaves a pin without
+	# an access point (DRT-1231), every net outside the tree is routed again.
+	if ! ECO_ROUTE=changed $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route/5_3_eco_route.log 2>&1; then \
+	  grep -q 'DRT-1231' $(TOP_BUILD)/route/5_3_eco_route.log || { tail -30 $(TOP_BUILD)/route/5_3_eco_route.log; exit 1; }; \
+	  ECO_ROUTE=all $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route/5_3_eco_route_all.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/route/5_3_eco_route_all.log; exit 1; }; \
+	fi
+	# The tree nets that the route left open are routed again. A pin without an access
+	# point stops that route too, and then loses its net's wire in the next session.
+	blocked=''; for attempt in 1 2 3 4 5 6; do \
+	  if BLOCKED_PINS="$$blocked" $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/tree_repair.tcl \
+	      > $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log 2>&1; then exit 0; fi; \
+	  pin=$$(grep -o 'Pin .* does not have access point' $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
+	  [ -n "$$pin" ] || { tail -30 $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log; exit 1; }; \
+	  blocked="$$blocked $$pin"; \
+	done; exit 1
 
 top-route: $(TOP_BUILD)/route/5_3_eco.odb
 
