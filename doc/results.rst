@@ -24,57 +24,57 @@ so those paths are estimates.
      - P6, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - setup -115.2 ps on 159 endpoints, hold -100.2 ps at SS, -47.3 ps at FF on 41
-       endpoints, without the ECO
-     - T8, sign-off
+     - setup -44.3 ps on 13 endpoints, hold -24.4 ps at SS, -32.5 ps at TT and -44.0 ps
+       at FF on 17 endpoints, after one ECO round
+     - T9, sign-off
    * - Flat setup and hold across both levels
      - as above
-     - setup -88.6 ps at SS, hold -32.8 ps at SS and -35.6 ps at FF on 153 endpoints
-     - T5 and P4, flat timing script
+     - setup -44.3 ps at SS on 21 endpoints, hold -26.4 ps at SS and -44.0 ps at FF on 30
+       endpoints; across a partition boundary setup -35.1 ps and hold -13.2 ps at FF
+     - T9 and P6, flat timing script
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
-     - P5, utilization script
+     - P6, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T5, channel script
+     - T9, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 8.00%, top 19.29%, flat 9.15%
-     - P4, T5, SLVT script
+     - partition 7.97%, top 18.34%, flat 9.07%
+     - P6, T9, SLVT script
    * - Hold buffers
      - under 8% of cell area
-     - partition 4.86%, top 3.99%, flat 4.76%
-     - P4, T5, hold-buffer script
+     - partition 5.05%, top 5.56%, flat 5.11%
+     - P6, T9, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - 752.2 ps flat at SS with OCV, latest at the counter macros; not measured on run
-       T8
-     - T5 and P4, clock script
+     - 869.3 ps flat at SS with OCV, latest at the counter macros
+     - T9 and P6, clock script
    * - Clock skew
      - at most 100 ps
-     - 228.0 ps flat at SS with OCV; the partition's own registers 89.1 ps at SS with OCV
+     - 280.7 ps flat at SS with OCV (top registers 640.7 to 826.3 ps, partition
+       registers 588.5 to 655.7 ps); the partition's own registers 89.1 ps at SS with OCV
        in its slow view (run P5: 119.5 ps)
-     - T5 and P4, clock script; P6, partition view
+     - T9 and P6, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
-     - 18.9 ps at SS in the routed top's table, with 11 tree nets open; 3.9 ps on the
-       tree's own extracted wires; 36.2 ps flat at SS with OCV in run T5
-     - T8, final stage and clock routing stage; T5, clock script
+     - 4.9 ps at SS and 3.6 ps at FF in the routed top's table, mean 369.4 ps at SS;
+       5.3 ps flat at SS with OCV
+     - T9, final stage and clock script
    * - Idle standard-cell power
      - at most 15% of full load
      - 7.82% (7.913 mW idle, 101.140 mW full load, flat at SS, macros left out)
      - P4, T5, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
-     - partition 0.370% (VDD) and 0.356% (VSS); top 1.48% (VDD) and 1.23% (VSS)
-     - P6, sign-off; T8, sign-off's grid and drop checks alone on the final stage with
-       its supply fix
+     - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
+     - P6, sign-off; T9, sign-off
    * - Slew
      - 320 ps
-     - partition met; top 1,114 pins over at SS without the ECO, up to 1.036 ns
-     - P6, T8, sign-off
+     - partition met; top 332 pins over at SS, up to 523.2 ps, after one ECO round
+     - P6, T9, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

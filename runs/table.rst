@@ -185,3 +185,15 @@ placement is the placer's routability estimate, not a global route.
      - 0 after 17 passes; 11 tree nets open
      - not recorded
      - t8_pin_access_global_route.rst
+   * - T9
+     - chimbote_a2a
+     - f9eb7c1
+     - placement on the final partition views, global route, detailed route, ECO with
+       the tree repair, final stage, GDS and sign-off run
+     - -44.3 (sign-off, extracted)
+     - -275.3 (sign-off)
+     - -24.4 at SS, -44.0 at FF (sign-off)
+     - none
+     - 0 after 17 passes, ECO route 0 after 8; no net open
+     - 5,375 (sign-off)
+     - t9_eco_and_tree_repair.rst
