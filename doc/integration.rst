@@ -447,27 +447,23 @@ Open items
 
 Every miss below stands in the sign-off's list of pending items with its figure.
 
-* The partition is signed off (run P5), and its views in this note came from run P4.
-  They are written again from the final runs.
-* The top's last sign-off run is run T5's. Run T6, with the H-tree routed before any
-  signal and a new grid, had not finished its detailed route when this note was
-  written, so the top figures here are run T5's.
-* The top's clock misses its targets on the routed wires of run T5. Flat at SS, insertion
-  is 752.2 ps against 595 ps and skew 228.0 ps against 100 ps, and the taps spread over
-  36.2 ps against 20 ps (runs P4 and T5). Port skew at SS is 114.6 ps against 58.8 ps
-  (run T5). Run T6's tree brings the taps to 275.4 ps, spread over 4.2 ps, on its own
-  wires, but the partition's registers spread over 119.3 ps at SS (run P5), more than
-  the flat skew limit leaves them.
-* Top setup misses by 88.6 ps at SS on 36 endpoints, between two allocator register
-  groups. Top hold misses by 31.3 ps at SS, 23.9 ps at TT and 36.9 ps at FF on up to 421
-  endpoints, and flat hold by 35.6 ps at FF on 153, the worst partition crossing being
-  30.4 ps on the register bus into ``u_partition_5`` (runs P4 and T5).
-* 1,139 pins of the top exceed the 320 ps slew limit at SS, up to 480 ps (run T5). The
-  ECO stage on the routed database brought that run to 232 (run T5E).
-* ``scan_out[8]`` and ``scan_out[9]`` are driven straight from spine flops with no output
-  buffer (run T5). Run T6's scan stage keeps their buffers.
-* The top's static IR drop is 6.28% on VDD and 5.18% on VSS against its 2.0% share (run
-  T5). Run T6's grid is estimated at 1.42% and has not been judged by sign-off.
+* The body of this note was written from runs P4 and T5, and its figures name those
+  runs. The final runs are P6 (partition, signed off) and T9 (top), and the figures
+  below are theirs. The hand-off views have not been written again from them.
+* The top's last sign-off run is run T9's. It finds no open net, LVS and DRC clean and a
+  static drop of 1.56% on VDD and 1.30% on VSS against 2.0%, so the grid fits its share.
+* The top's clock misses its flat targets. Flat at SS with OCV, insertion is 869.3 ps
+  against 595 ps and skew 280.7 ps against 100 ps, since the top's registers and the
+  counter macros arrive up to 214 ps after the partitions' registers. The taps spread
+  over 5.3 ps against 20 ps. Port skew at SS is 77.6 ps against 58.8 ps (runs P6 and T9).
+  The partition's registers spread over 89.1 ps at SS (run P6), more than the flat skew
+  limit leaves them.
+* Top setup misses by 44.3 ps at SS on 13 endpoints, and top hold by 24.4 ps at SS,
+  32.5 ps at TT and 44.0 ps at FF on up to 17 endpoints, mostly from the spine stations
+  into the allocator. Across a partition boundary, flat setup misses by 35.1 ps on the
+  register bus into ``u_partition_7`` and flat hold by 13.2 ps at FF from ``tx1_ready``
+  into ``u_partition_1`` (runs P6 and T9).
+* 332 pins of the top exceed the 320 ps slew limit at SS, up to 523.2 ps (run T9).
 * The bench's mutant draw catches 23 of 30 against a bar of 26. Two survivors keep the
   root gate open, which only a probe inside the design sees; two are out of reach of the
   port timing; three change what the specification leaves free.
