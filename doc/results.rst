@@ -65,8 +65,8 @@ so those paths are estimates.
      - T9, final stage and clock script
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.82% (7.913 mW idle, 101.140 mW full load, flat at SS, macros left out)
-     - P4, T5, idle power script
+     - 7.77% (7.850 mW idle, 101.080 mW full load, flat at SS, macros left out)
+     - P6, T9, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
      - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)

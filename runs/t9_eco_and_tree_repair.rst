@@ -174,7 +174,8 @@ groups were balanced at global route and not again on the extracted wires.
 
 On the final databases the utilization, channel, SLVT and hold-buffer scripts pass:
 partition 53.82%, channels 4.97 to 10.15 um, SLVT 7.97% (partition), 18.34% (top) and
-9.07% (flat), hold buffers 5.05%, 5.56% and 5.11% of cell area.
+9.07% (flat), hold buffers 5.05%, 5.56% and 5.11% of cell area. Idle standard-cell
+power is 7.850 mW against 101.080 mW at full load (7.77%, flat at SS).
 
 .. list-table::
    :header-rows: 1
