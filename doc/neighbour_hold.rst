@@ -1,14 +1,12 @@
 Hold closure between neighbours
 ===============================
 
-We generated this section with ``python3 scripts/flat/neighbour_table.py --build
-/var/cache/chimbote/neighbour_work --run 'partition run P5 and top run T5'`` from the flat timing
-sessions at SS and FF in func and shift on both levels' final netlists and SPEF of partition run P5
-and top run T5, at commits 29d7ca1cd6 to 9f207239e4, which do not differ in scripts/flat,
-constraints or rtl, with local changes to scripts/flat/flat.py, scripts/flat/flat_session.tcl,
-scripts/flat/neighbour_table.py, scripts/flat/neighbours.tcl. All slacks are in ps, with the 10 ps
-hold and 35 ps setup uncertainty and 5% OCV of the sign-off constraints. The scan classes come from
-the shift sessions and every other class from the func sessions.
+We generated this section with ``python3 scripts/flat/neighbour_table.py --build build/flat --run
+'partition run P6 and top run T9'`` from the flat timing sessions at SS and FF in func and shift on
+both levels' final netlists and SPEF of partition run P6 and top run T9, at commit 68665bea1b. All
+slacks are in ps, with the 10 ps hold and 35 ps setup uncertainty and 5% OCV of the sign-off
+constraints. The scan classes come from the shift sessions and every other class from the func
+sessions.
 
 A hold buffer is an instance whose name starts with ``hold``, and we count each one once if it lies
 on the worst FF hold path to any endpoint of its class. The common clock point is the last pin
@@ -28,28 +26,28 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - Common clock point (credit FF / SS)
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 57.2
-     - 67.1
-     - 841.8
+     - 44.6
+     - 23.7
+     - 894.4
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_6/Y`` (35.5 / 52.1)
+     - ``clock_tap_2/Y`` (38.4 / 54.6)
    * - Partition and station A
      - station A to partition (``rst``)
-     - 29.7
-     - 177.5
-     - 733.8
+     - 44.3
+     - 211.5
+     - 688.9
      - 0 (0.00)
-     - 32 (2.33)
-     - ``clock_tap_5/Y`` (38.4 / 55.1)
+     - 24 (1.75)
+     - ``clock_tap_5/Y`` (38.1 / 54.1)
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 31.2
-     - 181.1
-     - 286.1
+     - 67.3
+     - 253.6
+     - 351.3
      - 0 (0.00)
      - 20528 (1496.49)
-     - ``clock_column_0/Y`` (36.5 / 48.5)
+     - ``clock_column_0/Y`` (36.2 / 51.0)
    * - Station B and partitions
      - partitions to station B
      - no path
@@ -60,60 +58,60 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - -
    * - Stations and allocator
      - stations to allocator
-     - 1.2
-     - -32.1
-     - 634.7
-     - 65 (4.97)
+     - -44.0
+     - -26.4
+     - 648.3
+     - 16 (1.63)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.7 / 21.1)
+     - ``clock_trunk_0/Y`` (6.7 / 15.0)
    * - Stations and allocator
      - allocator to stations
-     - -23.2
-     - -30.1
-     - 283.0
-     - 1356 (106.43)
+     - 3.8
+     - 83.0
+     - 342.5
+     - 396 (40.42)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.7 / 21.1)
+     - ``clock_trunk_0/Y`` (6.7 / 15.0)
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
-     - 5089.7
-     - 5176.0
-     - 4546.5
+     - 5085.9
+     - 5167.6
+     - 4582.0
      - 0 (0.00)
      - 96 (7.00)
-     - ``clock_pair_east/Y`` (30.2 / 44.2)
+     - ``clock_centre/Y`` (26.3 / 37.8)
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - -1.9
-     - 62.3
-     - 6507.7
-     - 7 (0.69)
+     - 50.2
+     - 156.7
+     - 6487.2
+     - 6 (0.61)
      - 32 (2.33)
      - none, a port is one end
    * - Scan ports
      - row's last partition to ``scan_out`` ports
-     - 5073.0
-     - 5117.4
-     - 1767.6
+     - 5095.8
+     - 5147.4
+     - 1726.5
      - 0 (0.00)
      - 0 (0.00)
      - none, a port is one end
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - -16.4
-     - 219.6
-     - 52.9
-     - 60 (4.90)
-     - 1480 (107.89)
-     - ``clock_trunk_0/Y`` (6.3 / 21.1)
+     - 8.4
+     - 265.9
+     - -35.1
+     - 22 (2.25)
+     - 1440 (104.98)
+     - ``clock_trunk_0/Y`` (6.7 / 15.0)
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 50.6
-     - 53.8
-     - 820.7
+     - 37.6
+     - 12.9
+     - 868.3
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_6/Y`` (35.5 / 52.1)
+     - ``clock_tap_6/Y`` (38.1 / 54.2)
 
 The worst slack of each class by partition follows, as hold at FF and at SS, then setup at SS. A
 station B serves the north and the south partition of its column, so its figures stand under both. A
@@ -134,71 +132,71 @@ dash marks a partition that the class does not reach.
      - ``u_partition_7``
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 80.7 / 102.1 / 847.8
-     - 73.9 / 85.6 / 869.2
-     - 69.1 / 75.6 / 865.0
-     - 70.9 / 79.2 / 866.2
-     - 83.6 / 106.1 / 841.8
-     - 83.3 / 105.4 / 846.6
-     - 57.2 / 67.1 / 878.2
-     - 71.3 / 80.4 / 862.8
+     - 52.9 / 46.5 / 906.0
+     - 51.9 / 40.0 / 911.2
+     - 44.6 / 23.7 / 921.4
+     - 59.6 / 56.5 / 897.5
+     - 56.2 / 52.0 / 907.1
+     - 56.5 / 49.7 / 905.9
+     - 45.4 / 28.1 / 914.0
+     - 60.8 / 58.4 / 894.4
    * - Partition and station A
      - station A to partition (``rst``)
-     - 39.3 / 202.0 / 794.6
-     - 45.2 / 212.3 / 781.0
-     - 46.7 / 211.6 / 778.3
-     - 41.5 / 200.9 / 792.8
-     - 34.6 / 190.6 / 805.0
-     - 29.7 / 177.5 / 818.5
-     - 71.0 / 248.0 / 733.8
-     - 42.3 / 203.6 / 788.5
+     - 46.4 / 217.1 / 772.5
+     - 48.7 / 221.8 / 765.6
+     - 62.4 / 254.3 / 730.1
+     - 45.7 / 214.6 / 772.3
+     - 49.9 / 225.5 / 762.8
+     - 44.3 / 211.5 / 776.6
+     - 80.2 / 291.2 / 688.9
+     - 48.2 / 221.5 / 766.5
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 31.2 / 181.7 / 409.0
-     - 53.3 / 231.1 / 294.2
-     - 43.8 / 203.6 / 362.9
-     - 32.4 / 181.1 / 411.2
-     - 32.5 / 187.9 / 414.8
-     - 60.4 / 242.9 / 286.1
-     - 51.7 / 223.9 / 360.3
-     - 37.6 / 194.7 / 410.2
+     - 73.0 / 275.1 / 435.9
+     - 73.6 / 268.6 / 436.9
+     - 84.1 / 303.3 / 378.1
+     - 69.4 / 258.2 / 410.3
+     - 67.3 / 253.6 / 434.4
+     - 78.4 / 277.1 / 434.4
+     - 91.1 / 321.4 / 351.3
+     - 75.7 / 277.1 / 407.3
    * - Stations and allocator
      - stations to allocator
-     - 74.0 / 25.9 / 668.6
-     - 27.0 / -11.9 / 634.7
-     - 1.2 / -32.1 / 759.4
-     - 22.0 / 91.2 / 736.9
-     - 74.0 / 25.9 / 691.1
-     - 27.0 / -11.9 / 723.5
-     - 2.9 / -17.9 / 856.2
-     - 22.9 / 81.9 / 746.9
+     - 61.0 / 51.6 / 648.3
+     - 22.2 / 6.2 / 752.0
+     - 1.5 / 12.6 / 814.0
+     - -44.0 / -26.4 / 723.3
+     - 61.0 / 51.6 / 740.8
+     - 20.8 / 3.9 / 760.0
+     - 1.5 / -0.8 / 832.6
+     - -44.0 / -2.2 / 723.3
    * - Stations and allocator
      - allocator to stations
-     - -17.3 / 142.5 / 455.3
-     - -12.4 / 83.6 / 582.7
-     - 7.7 / 82.8 / 483.1
-     - -23.2 / -30.1 / 283.0
-     - -17.3 / 142.5 / 455.3
-     - -12.4 / 83.6 / 582.7
-     - 7.7 / 82.8 / 483.1
-     - -23.2 / -30.1 / 283.0
+     - 3.8 / 143.3 / 342.5
+     - 6.4 / 130.3 / 380.2
+     - 9.5 / 83.0 / 358.3
+     - 21.7 / 126.6 / 343.9
+     - 3.8 / 143.3 / 342.5
+     - 6.4 / 130.3 / 380.2
+     - 9.5 / 83.0 / 358.3
+     - 21.7 / 126.6 / 343.9
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
      - - / - / -
-     - 5092.2 / 5177.2 / 4591.0
-     - 5115.4 / 5201.4 / 4546.5
-     - 5090.3 / 5176.5 / 4592.7
+     - 5092.7 / 5177.5 / 4590.2
+     - 5085.9 / 5167.6 / 4582.2
+     - 5095.2 / 5181.4 / 4585.7
      - - / - / -
-     - 5093.4 / 5178.3 / 4590.0
-     - 5114.4 / 5199.7 / 4548.3
-     - 5089.7 / 5176.0 / 4592.9
+     - 5093.8 / 5178.9 / 4589.7
+     - 5086.8 / 5169.1 / 4582.0
+     - 5093.9 / 5180.2 / 4588.1
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 23.4 / 116.2 / 6507.7
+     - 54.0 / 164.0 / 6487.2
      - - / - / -
      - - / - / -
      - - / - / -
-     - -1.9 / 62.3 / 6519.8
+     - 50.2 / 156.7 / 6497.0
      - - / - / -
      - - / - / -
      - - / - / -
@@ -207,31 +205,31 @@ dash marks a partition that the class does not reach.
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5073.4 / 5124.2 / 1767.6
+     - 5098.9 / 5151.5 / 1741.9
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5073.0 / 5117.4 / 1779.0
+     - 5095.8 / 5147.4 / 1726.5
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 8.4 / 264.6 / 393.2
-     - -12.1 / 219.8 / 446.6
-     - 64.9 / 333.4 / 144.3
-     - 108.3 / 394.7 / 57.7
-     - 29.7 / 272.1 / 385.5
-     - -16.4 / 219.6 / 532.7
-     - 53.8 / 344.5 / 138.6
-     - 140.9 / 427.1 / 52.9
+     - 38.5 / 305.6 / 233.4
+     - 28.7 / 304.5 / 346.9
+     - 64.3 / 348.5 / 53.2
+     - 137.5 / 460.5 / -26.4
+     - 46.7 / 314.8 / 217.1
+     - 8.4 / 265.9 / 486.7
+     - 75.9 / 378.4 / 42.0
+     - 178.3 / 512.7 / -35.1
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 82.7 / 103.5 / 827.4
-     - 69.8 / 77.1 / 842.7
-     - 64.8 / 68.7 / 849.5
-     - 66.0 / 71.0 / 848.1
-     - 80.3 / 100.2 / 826.0
-     - 80.3 / 99.4 / 820.7
-     - 50.6 / 53.8 / 877.9
-     - 67.3 / 74.0 / 850.1
+     - 52.8 / 43.6 / 878.9
+     - 47.7 / 33.5 / 882.1
+     - 46.4 / 25.8 / 899.6
+     - 55.3 / 49.1 / 868.3
+     - 57.7 / 53.1 / 874.3
+     - 54.9 / 47.6 / 875.5
+     - 37.6 / 12.9 / 922.0
+     - 56.8 / 51.4 / 871.1
 
 We found no timed path from partitions to station B. No partition pin drives station B in the top's
 RTL, so that direction is looked for but not required.
