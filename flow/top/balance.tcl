@@ -198,3 +198,71 @@ proc balance_groups {taps insertion passes parasitics} {
     }
   }
 }
+
+# BALANCE ON EXTRACTED WIRES
+# In the ECO the groups are measured on the routed top's extraction, and
+# delay buffers are taken from (or added to) the end of each chain, next to
+# the leaf buffer, so that the head's pre-routed net keeps its wire. One pass
+# with the step of run T9's chains (24 ps): the new nets are short and have
+# no extraction until the ECO's route.
+proc chain_end {branch} {
+  foreach iterm [[dict get $branch leaf] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_input [[$iterm getInst] findITerm A]
+    }
+  }
+  foreach iterm [[$leaf_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list $leaf_input [$iterm getInst]]
+    }
+  }
+  error "no driver before the leaf buffer of [[dict get $branch leaf] getName]"
+}
+
+proc balance_on_wires {taps insertion report} {
+  upvar #0 branches branches
+  sta::worst_slack_cmd max
+  set tap_values {}
+  foreach tap $taps {
+    lappend tap_values [clock_arrival $tap core_clk slow]
+  }
+  set target [expr {[mean $tap_values] + $insertion}]
+  set out [open $report w]
+  puts $out [format "target %.1f ps at SS (taps %.1f ps and the partition's %.1f ps)" $target [mean $tap_values] $insertion]
+  puts $out [format "%-14s %6s %9s %7s %7s" group sinks mean_ss delays change]
+  set step 24.0
+  set changes {}
+  dict for {group branch} $branches {
+    set arrival [group_arrival $branch]
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    set count [expr {max($count, -[dict get $branch delays])}]
+    puts $out [format "%-14s %6d %9.1f %7d %+7d" $group [llength [dict get $branch sinks]] $arrival \
+      [dict get $branch delays] $count]
+    lappend changes $group $count
+  }
+  close $out
+  foreach {group count} $changes {
+    set branch [dict get $branches $group]
+    for {set k 0} {$k < -$count} {incr k} {
+      lassign [chain_end $branch] leaf_input buffer
+      if {![regexp {^clock_.+_delay_\d+$} [$buffer getName]]} {
+        error "[$buffer getName] ends the chain of $group where a delay buffer should"
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $leaf_input connect $upstream
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [chain_end $branch] leaf_input
+      set upstream [$leaf_input getNet]
+      $leaf_input disconnect
+      dict set branches $group serial [expr {[dict get $branches $group serial] + 1}]
+      lassign [dict get $branch location] x y
+      set net [add_buffer clock_${group}_delay_[dict get $branches $group serial] $::delay_master $x $y $upstream]
+      $leaf_input connect $net
+    }
+  }
+  return $changes
+}

@@ -2,6 +2,7 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
+source flow/top/balance.tcl
 source flow/top/eco_common.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/top/route/5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/top/route/5_3_eco.odb"}]
@@ -106,6 +107,25 @@ report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_slew
 est::set_parasitics_src placement
 eco_figures "with the repair's estimates"
 set snapshot [design_snapshot]
+
+# REGISTER GROUPS
+# Balanced at global route on its estimates, the top's groups arrived 25 to
+# 180 ps after the partitions' mean register arrival on run T9's extraction,
+# and the counter macros' buffers took about 90 ps each at SS from their
+# leaf nets. The groups are balanced again on the extraction, and the macro
+# buffers become SLVT.
+set branches [find_branches]
+set taps {}
+foreach inst [find_partitions] {
+  lappend taps [$inst getName]/clk
+}
+balance_on_wires $taps [partition_insertion slow] $eco_reports/eco_balance.txt
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_macro_\d+$} [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  }
+}
+eco_figures "after the balance"
 source flow/top/fixed_pins.tcl
 set fixed_pin_nets [hold_fixed_pin_nets]
 repair_design -slew_margin 15 -cap_margin 10

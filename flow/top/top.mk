@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T9
+TOP_RUN      ?= T10
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -163,35 +163,56 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 
 # ECO
 # Slew, setup and hold repair on the extracted parasitics of the routed top;
-# only the nets that it changes are routed again.
-$(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb \
-  $(call signature,top_eco,flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
-  flow/top/crossings.tcl flow/top/eco_extract.tcl flow/top/eco_common.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC))
-	@mkdir -p $(dir $@)
-	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(TOP_BUILD)/route/5_3_eco_extract.log 2>&1 \
-	  || { tail -30 $(TOP_BUILD)/route/5_3_eco_extract.log; exit 1; }
-	$(call top_step,eco)
+# only the nets that it changes are routed again. The register groups are
+# balanced on the same parasitics first. The second round starts from the first
+# round's final wires, which the first round's route of every net outside the
+# tree may have moved. Arguments are the round's folder, its stage number and
+# its input database.
+TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
+  flow/top/libraries.tcl flow/top/clock_figures.tcl flow/top/balance.tcl flow/top/crossings.tcl flow/top/eco_extract.tcl \
+  flow/top/eco_common.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
+
+top_eco_env = ECO_INPUT=$(3) ECO_SPEF=$(1)/eco_before.spef ECO_PLACED=$(1)/$(2)_eco_placed.odb \
+  ECO_ROUTED=$(1)/$(2)_eco_routed.odb ECO_OUTPUT=$(1)/$(2)_eco.odb $(TOP_STEP_ENV)
+
+define top_eco_round
+	@mkdir -p $(1) $(TOP_BUILD)/reports
+	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(1)/$(2)_eco_extract.log 2>&1 \
+	  || { tail -30 $(1)/$(2)_eco_extract.log; exit 1; }
+	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco.tcl > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; }
 	# Only the changed nets are routed first. Where a kept wire leaves a pin without
-	# an access point (DRT-1231), every net outside the tree is routed again.
-	if ! ECO_ROUTE=changed $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route/5_3_eco_route.log 2>&1; then \
-	  grep -q 'DRT-1231' $(TOP_BUILD)/route/5_3_eco_route.log || { tail -30 $(TOP_BUILD)/route/5_3_eco_route.log; exit 1; }; \
-	  ECO_ROUTE=all $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_BUILD)/route/5_3_eco_route_all.log 2>&1 \
-	    || { tail -30 $(TOP_BUILD)/route/5_3_eco_route_all.log; exit 1; }; \
-	fi
+	# an access point (DRT-1231), the wires around that pin are cleared and the route
+	# runs again; after three such pins, every net outside the tree is routed again.
+	blocked=''; for attempt in 1 2 3 4; do \
+	  if ECO_ROUTE=changed BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_route.tcl \
+	      > $(1)/$(2)_eco_route_$$attempt.log 2>&1; then exit 0; fi; \
+	  pin=$$(grep -o 'Pin .* does not have access point' $(1)/$(2)_eco_route_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
+	  [ -n "$$pin" ] || { tail -30 $(1)/$(2)_eco_route_$$attempt.log; exit 1; }; \
+	  blocked="$$blocked $$pin"; \
+	done; \
+	ECO_ROUTE=all $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(1)/$(2)_eco_route_all.log 2>&1 \
+	  || { tail -30 $(1)/$(2)_eco_route_all.log; exit 1; }
 	# The tree nets that the route left open are routed again. A pin without an access
 	# point stops that route too, and then loses its net's wire in the next session.
 	blocked=''; for attempt in 1 2 3 4 5 6; do \
-	  if BLOCKED_PINS="$$blocked" $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/tree_repair.tcl \
-	      > $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log 2>&1; then exit 0; fi; \
-	  pin=$$(grep -o 'Pin .* does not have access point' $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
-	  [ -n "$$pin" ] || { tail -30 $(TOP_BUILD)/route/5_3_tree_repair_$$attempt.log; exit 1; }; \
+	  if BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/tree_repair.tcl \
+	      > $(1)/$(2)_tree_repair_$$attempt.log 2>&1; then exit 0; fi; \
+	  pin=$$(grep -o 'Pin .* does not have access point' $(1)/$(2)_tree_repair_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
+	  [ -n "$$pin" ] || { tail -30 $(1)/$(2)_tree_repair_$$attempt.log; exit 1; }; \
 	  blocked="$$blocked $$pin"; \
 	done; exit 1
+endef
 
-top-route: $(TOP_BUILD)/route/5_3_eco.odb
+$(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb $(call signature,top_eco,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/route,5_3,$(TOP_BUILD)/route/5_2_route.odb)
+
+$(TOP_BUILD)/eco2/5_4_eco.odb: $(TOP_BUILD)/route/5_3_eco.odb $(call signature,top_eco_second,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco2,5_4,$(TOP_BUILD)/route/5_3_eco.odb)
+
+top-route: $(TOP_BUILD)/eco2/5_4_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/route/5_3_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco2/5_4_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)
