@@ -51,6 +51,7 @@ proc partition_insertion {corner} {
 
 # Tap table: text report and a reStructuredText copy
 proc write_tap_table {taps corners text_file rst_file caption} {
+  set names {slow SS typical TT fast FF}
   set rows {}
   foreach corner $corners {
     set values {}
@@ -60,8 +61,13 @@ proc write_tap_table {taps corners text_file rst_file caption} {
     dict set rows $corner $values
     dict set means $corner [mean $values]
   }
+  set first [lindex $corners 0]
   set out [open $text_file w]
-  puts $out [format "%-20s %-14s %10s %10s %10s" tap_buffer partition slow_ps fast_ps slow_minus_mean]
+  set header [format "%-20s %-14s" tap_buffer partition]
+  foreach corner $corners {
+    append header [format " %10s" ${corner}_ps]
+  }
+  puts $out "$header [format %10s ${first}_minus_mean]"
   set rst [open $rst_file w]
   puts $rst "Chimbote-A2A tap arrivals"
   puts $rst "========================="
@@ -73,13 +79,12 @@ proc write_tap_table {taps corners text_file rst_file caption} {
   puts $rst ""
   puts $rst "   * - Tap buffer"
   puts $rst "     - Partition"
-  puts $rst "     - Arrival at SS (ps)"
-  puts $rst "     - Arrival at FF (ps)"
-  puts $rst "     - SS arrival less the SS mean (ps)"
+  foreach corner $corners {
+    puts $rst "     - Arrival at [dict get $names $corner] (ps)"
+  }
+  puts $rst "     - [dict get $names $first] arrival less its mean (ps)"
   set i 0
   foreach tap $taps {
-    set slow [lindex [dict get $rows slow] $i]
-    set fast [expr {[dict exists $rows fast] ? [format %.1f [lindex [dict get $rows fast] $i]] : "not timed"}]
     set partition [lindex [split $tap /] 0]
     set buffer ""
     foreach iterm [[[sta::sta_to_db_pin [get_pins $tap]] getNet] getITerms] {
@@ -87,12 +92,17 @@ proc write_tap_table {taps corners text_file rst_file caption} {
         set buffer [[$iterm getInst] getName]
       }
     }
-    puts $out [format "%-20s %-14s %10.1f %10s %10.1f" $buffer $partition $slow $fast [expr {$slow - [dict get $means slow]}]]
+    set line [format "%-20s %-14s" $buffer $partition]
     puts $rst "   * - ``$buffer``"
     puts $rst "     - $partition"
-    puts $rst [format "     - %.1f" $slow]
-    puts $rst "     - $fast"
-    puts $rst [format "     - %+.1f" [expr {$slow - [dict get $means slow]}]]
+    foreach corner $corners {
+      set value [lindex [dict get $rows $corner] $i]
+      append line [format " %10.1f" $value]
+      puts $rst [format "     - %.1f" $value]
+    }
+    set offset [expr {[lindex [dict get $rows $first] $i] - [dict get $means $first]}]
+    puts $out [format "%s %10.1f" $line $offset]
+    puts $rst [format "     - %+.1f" $offset]
     incr i
   }
   set spread {}
@@ -107,7 +117,7 @@ proc write_tap_table {taps corners text_file rst_file caption} {
   puts $rst ""
   foreach corner $corners {
     set values [dict get $rows $corner]
-    set name [dict get {slow SS fast FF} $corner]
+    set name [dict get $names $corner]
     puts $rst [format "At %s the taps arrive at %.1f ps on average and lie within %.1f ps of each other." $name \
       [dict get $means $corner] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }

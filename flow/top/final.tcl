@@ -80,14 +80,5 @@ write_spef build/top/final/6_final.spef
 read_spef -corner slow build/top/final/6_final.spef
 read_spef -corner fast build/top/final/6_final.spef
 
-# TAP ARRIVALS ON THE ROUTED TREE
-set taps {}
-foreach inst [lsort -command compare_index [find_partitions]] {
-  lappend taps [$inst getName]/clk
-}
-sta::worst_slack_cmd max
-set summary [write_tap_table $taps {slow fast} build/top/reports/tap_arrivals_routed.txt $::env(DOC_TAP_TABLE) \
-  "Run $::env(TOP_RUN) made this table from the routed top, with parasitics extracted by OpenRCX from its routing."]
-puts [join $summary "\n"]
 report_cell_usage
 report_design_area

@@ -1,12 +1,12 @@
 # Standard cells of every allowed flavour, the counter macro and the
-# partition view, for the slow corner alone or for slow and fast together.
+# partition view, for one corner alone or for several together.
 proc read_top_libraries {corners} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     # The platform's own release of each group; a later SIMPLE FF release
     # also ships and would define its library twice.

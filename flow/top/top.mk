@@ -246,7 +246,14 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/fina
 
 top-gds: $(TOP_BUILD)/final/6_final.gds
 
-top-final: $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/final/6_final.png $(TOP_BUILD)/final/6_final.gds
+# TAP TABLE AT SS, TT AND FF
+$(TOP_BUILD)/reports/tap_arrivals_routed.txt: $(TOP_BUILD)/final/6_final.odb \
+  $(call signature,top_tap_table,flow/top/tap_table.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl $(TOP_SDC))
+	$(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/tap_table.tcl > $(TOP_BUILD)/reports/tap_table.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/reports/tap_table.log; exit 1; }
+
+top-final: $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/final/6_final.png $(TOP_BUILD)/final/6_final.gds \
+  $(TOP_BUILD)/reports/tap_arrivals_routed.txt
 
 # FINAL TIMING, ONE CORNER A SESSION
 $(TOP_BUILD)/final/timing.txt: $(TOP_BUILD)/final/6_final.odb \
