@@ -202,9 +202,10 @@ proc balance_groups {taps insertion passes parasitics} {
 # BALANCE ON EXTRACTED WIRES
 # In the ECO the groups are measured on the routed top's extraction, and
 # delay buffers are taken from (or added to) the end of each chain, next to
-# the leaf buffer, so that the head's pre-routed net keeps its wire. One pass
-# with the step of run T9's chains (24 ps): the new nets are short and have
-# no extraction until the ECO's route.
+# the leaf buffer, so that the head's pre-routed net keeps its wire. The
+# target is the taps' mean arrival plus the partition's own insertion, at SS
+# and at FF. One pass with the steps of run T9's chains: the new nets are
+# short and have no extraction until the ECO's route.
 proc chain_end {branch} {
   foreach iterm [[dict get $branch leaf] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -219,25 +220,52 @@ proc chain_end {branch} {
   error "no driver before the leaf buffer of [[dict get $branch leaf] getName]"
 }
 
-proc balance_on_wires {taps insertion report} {
+proc balance_on_wires {taps report} {
   upvar #0 branches branches
   sta::worst_slack_cmd max
-  set tap_values {}
-  foreach tap $taps {
-    lappend tap_values [clock_arrival $tap core_clk slow]
-  }
-  set target [expr {[mean $tap_values] + $insertion}]
+  # A delay buffer's step at each corner. A group is moved to the count that
+  # keeps its larger miss at SS or FF smallest: the free-running group's chain
+  # of RVT buffers and the tree's SLVT stages scale apart, and in run T10 it met
+  # the target at SS but arrived 80 ps before the port registers' mean at FF.
+  set steps {slow 24.0 fast 12.0}
   set out [open $report w]
-  puts $out [format "target %.1f ps at SS (taps %.1f ps and the partition's %.1f ps)" $target [mean $tap_values] $insertion]
-  puts $out [format "%-14s %6s %9s %7s %7s" group sinks mean_ss delays change]
-  set step 24.0
+  foreach corner {slow fast} {
+    set tap_values {}
+    foreach tap $taps {
+      lappend tap_values [clock_arrival $tap core_clk $corner]
+    }
+    set insertion [partition_insertion $corner]
+    dict set targets $corner [expr {[mean $tap_values] + $insertion}]
+    puts $out [format "target %.1f ps at %s (taps %.1f ps and the partition's %.1f ps)" [dict get $targets $corner] \
+      [dict get {slow SS fast FF} $corner] [mean $tap_values] $insertion]
+  }
+  puts $out [format "%-14s %6s %9s %9s %7s %7s" group sinks mean_ss mean_ff delays change]
   set changes {}
   dict for {group branch} $branches {
-    set arrival [group_arrival $branch]
-    set count [expr {int(round(($target - $arrival) / $step))}]
-    set count [expr {max($count, -[dict get $branch delays])}]
-    puts $out [format "%-14s %6d %9.1f %7d %+7d" $group [llength [dict get $branch sinks]] $arrival \
-      [dict get $branch delays] $count]
+    set misses {}
+    foreach corner {slow fast} {
+      set values {}
+      foreach iterm [dict get $branch sinks] {
+        lappend values [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] core_clk $corner]
+      }
+      dict set arrivals $corner [mean $values]
+      dict set misses $corner [expr {[mean $values] - [dict get $targets $corner]}]
+    }
+    set best 0
+    set best_miss 1e9
+    for {set count [expr {-[dict get $branch delays]}]} {$count <= 12} {incr count} {
+      set miss 0.0
+      foreach corner {slow fast} {
+        set miss [expr {max($miss, abs([dict get $misses $corner] + $count * [dict get $steps $corner]))}]
+      }
+      if {$miss < $best_miss - 1e-6 || ($miss < $best_miss + 1e-6 && abs($count) < abs($best))} {
+        set best $count
+        set best_miss $miss
+      }
+    }
+    set count $best
+    puts $out [format "%-14s %6d %9.1f %9.1f %7d %+7d" $group [llength [dict get $branch sinks]] \
+      [dict get $arrivals slow] [dict get $arrivals fast] [dict get $branch delays] $count]
     lappend changes $group $count
   }
   close $out

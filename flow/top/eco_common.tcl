@@ -28,3 +28,63 @@ proc eco_figures {label} {
   puts [join $lines "\n"]
   return $lines
 }
+
+# SNAPSHOT
+# The repair's changes are found by comparing each cell's site, orientation
+# and master and each net's pins with this snapshot. Every net that a change
+# touches loses its wires and is routed again; all others keep theirs.
+proc design_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  list $cells $nets
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc clear_changed_wires {snapshot} {
+  lassign $snapshot cells nets
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && (![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] 1
+    }
+  }
+  set cleared 0
+  foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  list [dict size $touched] $cleared
+}

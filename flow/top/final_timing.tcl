@@ -3,9 +3,13 @@ source flow/top/libraries.tcl
 read_db build/top/final/6_final.odb
 set corner $::env(TIMING_CORNER)
 read_top_libraries $corner
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the parasitics,
+# they took a register of the latest core group in run T10 and read setup
+# at -87.6 ps on the port paths where sign-off read -7.0 ps.
+read_spef build/top/final/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-read_spef build/top/final/6_final.spef
 
 # ONE CORNER A SESSION
 # Judged one corner at a time, as sign-off does; the scan enable and test

@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T10
+TOP_RUN      ?= T11
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -164,10 +164,9 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # ECO
 # Slew, setup and hold repair on the extracted parasitics of the routed top;
 # only the nets that it changes are routed again. The register groups are
-# balanced on the same parasitics first. The second round starts from the first
-# round's final wires, which the first round's route of every net outside the
-# tree may have moved. Arguments are the round's folder, its stage number and
-# its input database.
+# balanced on the same parasitics first. Each round starts from the final
+# wires of the one before and mends what its route left. Arguments are the
+# round's folder, its stage number and its input database.
 TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
   flow/top/libraries.tcl flow/top/clock_figures.tcl flow/top/balance.tcl flow/top/crossings.tcl flow/top/eco_extract.tcl \
   flow/top/eco_common.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
@@ -209,10 +208,27 @@ $(TOP_BUILD)/route/5_3_eco.odb: $(TOP_BUILD)/route/5_2_route.odb $(call signatur
 $(TOP_BUILD)/eco2/5_4_eco.odb: $(TOP_BUILD)/route/5_3_eco.odb $(call signature,top_eco_second,$(TOP_ECO_FILES))
 	$(call top_eco_round,$(TOP_BUILD)/eco2,5_4,$(TOP_BUILD)/route/5_3_eco.odb)
 
-top-route: $(TOP_BUILD)/eco2/5_4_eco.odb
+$(TOP_BUILD)/eco3/5_5_eco.odb: $(TOP_BUILD)/eco2/5_4_eco.odb $(call signature,top_eco_third,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco3,5_5,$(TOP_BUILD)/eco2/5_4_eco.odb)
+
+# TRUNK REPEATER AND LAST ROUND
+# The detailed router narrows the tree's wires to the default width, so the trunk's
+# one long segment gets a repeater at its middle (see trunk_split.tcl), and a fourth
+# round balances and repairs on the faster tree.
+$(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
+  $(call signature,top_trunk,flow/top/trunk_split.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
+  flow/top/crossings.tcl flow/top/eco_common.tcl flow/top/tree_opens.py $(TOP_SDC))
+	@mkdir -p $(dir $@)
+	TRUNK_INPUT=$< TRUNK_OUTPUT=$@ $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/trunk_split.tcl > $(@:.odb=.log) 2>&1 \
+	  || { tail -30 $(@:.odb=.log); exit 1; }
+
+$(TOP_BUILD)/eco4/5_7_eco.odb: $(TOP_BUILD)/eco4/5_6_trunk.odb $(call signature,top_eco_fourth,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco4,5_7,$(TOP_BUILD)/eco4/5_6_trunk.odb)
+
+top-route: $(TOP_BUILD)/eco4/5_7_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco2/5_4_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco4/5_7_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)
