@@ -57,7 +57,8 @@ outline or another count of columns without change.
 
 #. The root clock gate sits next to the pin on the spine centre line.
 #. The trunk runs east to the die centre in one segment of about 290 um, one gap of the
-   M6 supply straps north of the centre line.
+   M6 supply straps north of the centre line. The ECO's trunk stage later adds a repeater
+   at its middle (see below).
 #. The first branch level runs west and east along the centre line to the centres of
    the west and east column pairs.
 #. The second level runs in the gap south of the centre line to the four column
@@ -72,6 +73,17 @@ middle of a gap between M7 straps. The trunk, branches and drops take a non-defa
 of 0.16 um width (the width table's first step above the minimum) and 0.08 um spacing,
 which gives 2.4 ohm/um on M6. The tap nets keep the default rule, since the wide rule
 has no room next to a partition's edge.
+
+The wide rule does not reach the final database. The detailed router reads every wire
+already in the database at the layer's default width and writes it back so, whatever
+rule the wire was routed with. In run T9's final layout every tree wire is 0.032 um wide,
+about 12 ohm/um on M6. The trunk's 280 um segment then had 4.2 kohm and 51 fF, and its
+far end at the centre buffer and the core groups' heads saw a slew of 374 ps at SS
+against the 320 ps limit. The tap arrival of 275 ps that the clock routing stage reads
+on its own wide wires became 369 ps on the routed top. The ECO's trunk stage
+(``flow/top/trunk_split.tcl``) therefore puts a repeater at the middle of any trunk
+segment longer than 150 um, which takes the loads east of it, and routes the two halves
+on M6 and M7. In run T11 this brought the taps from 366.9 ps to 335.0 ps at SS.
 
 The clock routing stage (``flow/top/clock_route.tcl``) routes these nets before any
 signal. It sets every other net aside for one session, so that the global and detailed
@@ -119,10 +131,16 @@ on M2 to M5, and on the first global route the stations and the core bands arriv
 late (run T3). The global route stage therefore finds the groups again by their buffer
 names, measures them on the global route's parasitics, with the tree's nets taken
 from the clock routing stage's extraction, adds or removes delay buffers in up to four
-passes, and routes the design once more from the start. A third balance on the
-extracted wires of the routed top was tried in the ECO stage and taken out again, since
-a group's head net loses its extracted parasitics once a delay buffer joins it (run
-T5E).
+passes, and routes the design once more from the start.
+
+Each ECO round balances the groups a third time, on the extracted wires of the routed
+top. A first try in run T5E added buffers at the head, whose pre-routed net then lost its
+extraction. The ECO now takes delay buffers from the end of a chain, next to the leaf
+buffer, or adds them there, so the head's net keeps its wire. It picks for each group the
+count that keeps the larger of its misses at SS and FF smallest, since the free-running
+group's RVT chain and the tree's SLVT buffers scale apart between corners. On run T9's
+extraction the groups arrived 25 to 180 ps after the target of 575.9 ps at SS, and the
+second ECO round took 55 delay buffers out of them (run T10).
 
 Free-running branch
 -------------------

@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T9 made this table from the routed top, with parasitics extracted by OpenRCX from its routing.
+Run T10 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
 
 .. list-table::
    :header-rows: 1
@@ -9,48 +9,58 @@ Run T9 made this table from the routed top, with parasitics extracted by OpenRCX
    * - Tap buffer
      - Partition
      - Arrival at SS (ps)
+     - Arrival at TT (ps)
      - Arrival at FF (ps)
-     - SS arrival less the SS mean (ps)
+     - SS arrival less its mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 369.8
-     - 279.5
-     - +0.4
+     - 366.9
+     - 306.8
+     - 277.0
+     - +0.0
    * - ``clock_tap_1``
      - u_partition_1
-     - 370.5
-     - 279.8
-     - +1.2
+     - 368.1
+     - 307.6
+     - 277.7
+     - +1.1
    * - ``clock_tap_2``
      - u_partition_2
-     - 372.5
-     - 280.4
-     - +3.1
+     - 369.1
+     - 308.1
+     - 278.0
+     - +2.2
    * - ``clock_tap_3``
      - u_partition_3
-     - 369.3
+     - 368.5
+     - 308.2
      - 278.4
-     - -0.1
+     - +1.5
    * - ``clock_tap_4``
      - u_partition_4
-     - 368.1
-     - 277.9
-     - -1.2
+     - 365.3
+     - 305.2
+     - 275.4
+     - -1.7
    * - ``clock_tap_5``
      - u_partition_5
-     - 368.0
-     - 277.4
-     - -1.4
+     - 365.0
+     - 304.8
+     - 274.9
+     - -1.9
    * - ``clock_tap_6``
      - u_partition_6
-     - 369.1
-     - 277.4
-     - -0.3
+     - 365.7
+     - 305.0
+     - 274.9
+     - -1.2
    * - ``clock_tap_7``
      - u_partition_7
-     - 367.6
+     - 366.9
+     - 306.6
      - 276.8
-     - -1.7
+     - -0.1
 
-At SS the taps arrive at 369.4 ps on average and lie within 4.9 ps of each other.
-At FF the taps arrive at 278.5 ps on average and lie within 3.6 ps of each other.
+At SS the taps arrive at 366.9 ps on average and lie within 4.1 ps of each other.
+At TT the taps arrive at 306.5 ps on average and lie within 3.5 ps of each other.
+At FF the taps arrive at 276.6 ps on average and lie within 3.5 ps of each other.

@@ -225,10 +225,16 @@ $(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
 $(TOP_BUILD)/eco4/5_7_eco.odb: $(TOP_BUILD)/eco4/5_6_trunk.odb $(call signature,top_eco_fourth,$(TOP_ECO_FILES))
 	$(call top_eco_round,$(TOP_BUILD)/eco4,5_7,$(TOP_BUILD)/eco4/5_6_trunk.odb)
 
-top-route: $(TOP_BUILD)/eco4/5_7_eco.odb
+# The fourth round's balance moves many groups at once, and its hold repair sees
+# their new clock nets without extraction, so a fifth round mends hold on the
+# routed result.
+$(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb)
+
+top-route: $(TOP_BUILD)/eco5/5_8_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco4/5_7_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)
