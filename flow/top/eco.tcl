@@ -2,14 +2,14 @@ source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
 source flow/top/crossings.tcl
-source flow/top/balance.tcl
 source flow/top/eco_common.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/top/route/5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/top/route/5_3_eco.odb"}]
 set eco_reports [file dirname $eco_output]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/top/route/eco_before.spef"}]
 set eco_placed [expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "build/top/route/5_3_eco_placed.odb"}]
-read_db $eco_input
+set eco_balanced [expr {[info exists ::env(ECO_BALANCED)] ? $::env(ECO_BALANCED) : "build/top/route/5_3_eco_balanced.odb"}]
+read_db $eco_balanced
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -33,7 +33,8 @@ foreach net [$block getNets] {
 }
 
 # EXTRACTED PARASITICS
-# From the extraction session, which left this database's wires as they are
+# From the extraction session, which left this database's wires as they are.
+# The balance session has taken the wires of the nets it changed.
 read_spef -corner slow $eco_spef
 read_spef -corner fast $eco_spef
 set before [eco_figures "before the ECO"]
@@ -48,28 +49,13 @@ est::set_parasitics_src placement
 eco_figures "with the repair's estimates"
 set snapshot [design_snapshot]
 
-# REGISTER GROUPS
-# Balanced at global route on its estimates, the top's groups arrived 25 to
-# 180 ps after the partitions' mean register arrival on run T9's extraction,
-# and the counter macros' buffers took about 90 ps each at SS from their
-# leaf nets. The groups are balanced again on the extraction, and the macro
-# buffers become SLVT.
-set branches [find_branches]
-set taps {}
-foreach inst [find_partitions] {
-  lappend taps [$inst getName]/clk
-}
-balance_on_wires $taps $eco_reports/eco_balance.txt
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_macro_\d+$} [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-  }
-}
-eco_figures "after the balance"
 source flow/top/fixed_pins.tcl
 set fixed_pin_nets [hold_fixed_pin_nets]
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+# Buffer removal estimates the net on its global route, which the routed
+# database does not have, and crashed in the fifth round of run T11 (signal 11
+# in GlobalRouter::getPinGridPositions).
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
 # HOLD
 # The repairs estimate the nets again, the tree's too, so the extraction is

@@ -169,15 +169,17 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # round's folder, its stage number and its input database.
 TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
   flow/top/libraries.tcl flow/top/clock_figures.tcl flow/top/balance.tcl flow/top/crossings.tcl flow/top/eco_extract.tcl \
-  flow/top/eco_common.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
+  flow/top/eco_common.tcl flow/top/eco_balance.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
 
-top_eco_env = ECO_INPUT=$(3) ECO_SPEF=$(1)/eco_before.spef ECO_PLACED=$(1)/$(2)_eco_placed.odb \
+top_eco_env = ECO_INPUT=$(3) ECO_SPEF=$(1)/eco_before.spef ECO_BALANCED=$(1)/$(2)_eco_balanced.odb ECO_PLACED=$(1)/$(2)_eco_placed.odb \
   ECO_ROUTED=$(1)/$(2)_eco_routed.odb ECO_OUTPUT=$(1)/$(2)_eco.odb $(TOP_STEP_ENV)
 
 define top_eco_round
 	@mkdir -p $(1) $(TOP_BUILD)/reports
 	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(1)/$(2)_eco_extract.log 2>&1 \
 	  || { tail -30 $(1)/$(2)_eco_extract.log; exit 1; }
+	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_balance.tcl > $(1)/$(2)_eco_balance.log 2>&1 \
+	  || { tail -30 $(1)/$(2)_eco_balance.log; exit 1; }
 	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco.tcl > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; }
 	# Only the changed nets are routed first. Where a kept wire leaves a pin without
 	# an access point (DRT-1231), the wires around that pin are cleared and the route
