@@ -41,17 +41,22 @@ set snapshot [design_snapshot]
 # 180 ps after the partitions' mean register arrival on run T9's extraction,
 # and the counter macros' buffers took about 90 ps each at SS from their
 # leaf nets. The groups are balanced again on the extraction, and the macro
-# buffers become SLVT.
-set branches [find_branches]
-set taps {}
-foreach inst [find_partitions] {
-  lappend taps [$inst getName]/clk
-}
-balance_on_wires $taps $eco_reports/eco_balance.txt
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_macro_\d+$} [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# buffers become SLVT. A round may leave the groups as they are
+# (ECO_BALANCE=0).
+if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
+  set branches [find_branches]
+  set taps {}
+  foreach inst [find_partitions] {
+    lappend taps [$inst getName]/clk
   }
+  balance_on_wires $taps $eco_reports/eco_balance.txt
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_macro_\d+$} [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    }
+  }
+} else {
+  puts "balance: left out in this round"
 }
 
 # The balance edits the netlist outside the resizer, and in run T11's fifth

@@ -166,37 +166,37 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # only the nets that it changes are routed again. The register groups are
 # balanced on the same parasitics first. Each round starts from the final
 # wires of the one before and mends what its route left. Arguments are the
-# round's folder, its stage number and its input database.
+# round's folder, its stage number, its input database and any settings of its own.
 TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
   flow/top/libraries.tcl flow/top/clock_figures.tcl flow/top/balance.tcl flow/top/crossings.tcl flow/top/eco_extract.tcl \
   flow/top/eco_common.tcl flow/top/eco_balance.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
 
-top_eco_env = ECO_INPUT=$(3) ECO_SPEF=$(1)/eco_before.spef ECO_BALANCED=$(1)/$(2)_eco_balanced.odb ECO_PLACED=$(1)/$(2)_eco_placed.odb \
+top_eco_env = $(4) ECO_INPUT=$(3) ECO_SPEF=$(1)/eco_before.spef ECO_BALANCED=$(1)/$(2)_eco_balanced.odb ECO_PLACED=$(1)/$(2)_eco_placed.odb \
   ECO_ROUTED=$(1)/$(2)_eco_routed.odb ECO_OUTPUT=$(1)/$(2)_eco.odb $(TOP_STEP_ENV)
 
 define top_eco_round
 	@mkdir -p $(1) $(TOP_BUILD)/reports
-	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(1)/$(2)_eco_extract.log 2>&1 \
+	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_extract.tcl > $(1)/$(2)_eco_extract.log 2>&1 \
 	  || { tail -30 $(1)/$(2)_eco_extract.log; exit 1; }
-	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_balance.tcl > $(1)/$(2)_eco_balance.log 2>&1 \
+	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_balance.tcl > $(1)/$(2)_eco_balance.log 2>&1 \
 	  || { tail -30 $(1)/$(2)_eco_balance.log; exit 1; }
-	$(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco.tcl > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; }
+	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco.tcl > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; }
 	# Only the changed nets are routed first. Where a kept wire leaves a pin without
 	# an access point (DRT-1231), the wires around that pin are cleared and the route
 	# runs again; after three such pins, every net outside the tree is routed again.
 	blocked=''; for attempt in 1 2 3 4; do \
-	  if ECO_ROUTE=changed BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_route.tcl \
+	  if ECO_ROUTE=changed BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_route.tcl \
 	      > $(1)/$(2)_eco_route_$$attempt.log 2>&1; then exit 0; fi; \
 	  pin=$$(grep -o 'Pin .* does not have access point' $(1)/$(2)_eco_route_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
 	  [ -n "$$pin" ] || { tail -30 $(1)/$(2)_eco_route_$$attempt.log; exit 1; }; \
 	  blocked="$$blocked $$pin"; \
 	done; \
-	ECO_ROUTE=all $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(1)/$(2)_eco_route_all.log 2>&1 \
+	ECO_ROUTE=all $(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(1)/$(2)_eco_route_all.log 2>&1 \
 	  || { tail -30 $(1)/$(2)_eco_route_all.log; exit 1; }
 	# The tree nets that the route left open are routed again. A pin without an access
 	# point stops that route too, and then loses its net's wire in the next session.
 	blocked=''; for attempt in 1 2 3 4 5 6; do \
-	  if BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3)) $(TOP_OPENROAD) flow/top/tree_repair.tcl \
+	  if BLOCKED_PINS="$$blocked" $(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/tree_repair.tcl \
 	      > $(1)/$(2)_tree_repair_$$attempt.log 2>&1; then exit 0; fi; \
 	  pin=$$(grep -o 'Pin .* does not have access point' $(1)/$(2)_tree_repair_$$attempt.log | sed 's/^Pin //; s/ does not.*//'); \
 	  [ -n "$$pin" ] || { tail -30 $(1)/$(2)_tree_repair_$$attempt.log; exit 1; }; \
@@ -216,7 +216,7 @@ $(TOP_BUILD)/eco3/5_5_eco.odb: $(TOP_BUILD)/eco2/5_4_eco.odb $(call signature,to
 # TRUNK REPEATER AND LAST ROUND
 # The detailed router narrows the tree's wires to the default width, so the trunk's
 # one long segment gets a repeater at its middle (see trunk_split.tcl), and a fourth
-# round balances and repairs on the faster tree.
+# round repairs on the faster tree.
 $(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
   $(call signature,top_trunk,flow/top/trunk_split.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   flow/top/crossings.tcl flow/top/eco_common.tcl flow/top/tree_opens.py $(TOP_SDC))
@@ -224,19 +224,16 @@ $(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
 	TRUNK_INPUT=$< TRUNK_OUTPUT=$@ $(TOP_STEP_ENV) $(TOP_OPENROAD) flow/top/trunk_split.tcl > $(@:.odb=.log) 2>&1 \
 	  || { tail -30 $(@:.odb=.log); exit 1; }
 
+# After the repeater the groups keep their place against the taps, so this round
+# repairs without a balance. With one, on run T11's first try, the fourth and fifth
+# rounds moved two core groups by up to 110 ps and the hold repair took 561 cells.
 $(TOP_BUILD)/eco4/5_7_eco.odb: $(TOP_BUILD)/eco4/5_6_trunk.odb $(call signature,top_eco_fourth,$(TOP_ECO_FILES))
-	$(call top_eco_round,$(TOP_BUILD)/eco4,5_7,$(TOP_BUILD)/eco4/5_6_trunk.odb)
+	$(call top_eco_round,$(TOP_BUILD)/eco4,5_7,$(TOP_BUILD)/eco4/5_6_trunk.odb,ECO_BALANCE=0)
 
-# The fourth round's balance moves many groups at once, and its hold repair sees
-# their new clock nets without extraction, so a fifth round mends hold on the
-# routed result.
-$(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES))
-	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb)
-
-top-route: $(TOP_BUILD)/eco5/5_8_eco.odb
+top-route: $(TOP_BUILD)/eco4/5_7_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco4/5_7_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)
