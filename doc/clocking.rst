@@ -98,6 +98,29 @@ M3 to M5, and ``clock_pair_west`` took 107.9 ps at SS against 76.2 ps for
 ``clock_pair_east``. The west taps arrived 32 ps after the east ones. The figures of the
 present tree are in Chimbote-A2A tap arrivals and in the run records.
 
+Running the tree again
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is rebuilt by ``make top-route`` from the scan stage's database. The scripts
+read everything they place from the database:
+
+* the die and its rows, and the spine as the gap between the two partition rows;
+* each ``dispatch_partition`` instance and the centre of its ``clk`` pin, which fixes
+  its column's drop;
+* the M6 and M7 supply straps, whose gaps hold the trunk, the branch levels and the
+  drops.
+
+The settings at the head of ``flow/top/clock_tree.tcl`` are the buffer cells of the
+tree, the heads and the macros, the distance beyond which a group's head is a tree
+buffer, the trunk's segment length and the offset between the levels' gaps. The trunk
+stage's longest segment is set at the head of ``flow/top/trunk_split.tcl``.
+
+Another outline, or partitions moved along their rows, needs no change. The branch
+levels are written for four columns in two pairs, so another count of columns needs the
+second level changed, and each level must keep one buffer and one wire length in every
+mirrored branch. The tap table after the final stage (``make top-final``) shows whether
+the new tree still meets its 20 ps.
+
 No clock wire crosses a partition. The script writes the table of tap arrivals, and
 the flat clock check (``make clock-targets``) reports insertion, skew and tap arrivals
 across both levels.

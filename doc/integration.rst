@@ -10,7 +10,7 @@ Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, a
 clock, reset and scan structure in Chimbote-A2A clocking.
 
 The block is not signed off. The figures below come from the present databases, the
-partition of run P4 and the top of run T5, and each names its run. Figures marked
+partition of run P6 and the top of run T11, and each names its run. Figures marked
 *hand-off* were taken by the hand-off sessions from those same databases. Section Open
 items lists what still misses. The views are made by ``make handoff`` and listed with
 their checksums in the hand-off's manifest.
@@ -45,7 +45,8 @@ Views
      - ``func`` and ``shift`` SDC
      - ``func`` and ``shift`` SDC
    * - other
-     - pins by edge, bump points, scan chains, H-tree script and tap table
+     - pins by edge, bump points, scan chains, the H-tree's two scripts (the clock tree
+       stage and the ECO's trunk stage) and the tap table
      - mean register arrival per corner
 
 Each level's final stage writes one extraction, with the kit's single RC model. The three
@@ -57,12 +58,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T5). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T11). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T5)
+.. list-table:: Pins by edge (run T11)
    :header-rows: 1
 
    * - Edge
@@ -93,7 +94,7 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T5)
+.. list-table:: Port columns on the north and south edges (x in um, run T11)
    :header-rows: 1
 
    * - Ports
@@ -165,13 +166,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P4 and T5,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T11,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P4 and T5, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T11, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -180,45 +181,49 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,273.8
-     - 1,178.0
-     - 379.4
-     - 333.3
+     - 1,248.5
+     - 1,171.8
+     - 307.7
+     - 275.1
    * - ``rxP_data``
-     - 1,436.5
-     - 1,441.4
-     - 403.8
-     - 342.9
+     - 1,378.5
+     - 1,403.0
+     - 332.4
+     - 277.4
    * - ``txP_ready``
-     - 1,333.0
-     - 1,364.1
-     - 410.0
-     - 338.4
+     - 1,244.6
+     - 1,302.3
+     - 321.9
+     - 275.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 9,719.9
-     - 9,847.7
+     - 9,737.7
+     - 9,856.1
      - none
-     - none
+     - 2.2
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P4 and T5, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T11, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 764.9 to 831.8
-     - 501.6 to 552.9
+     - 746.8 to 750.8
+     - 477.8 to 481.1
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 679.8 to 903.7
-     - 458.8 to 581.9
+     - 699.7 to 840.0
+     - 457.4 to 521.9
    * - ``reg_ack``, ``reg_rdata``
-     - 330.0 to 480.0
-     - 172.4 to 232.6
+     - 381.5 to 527.8
+     - 197.1 to 260.4
 
-Because the block's registers are clocked 367 to 592 ps after the pin edge (section Clocks),
-the ``clk`` inputs must stay stable for 333 to 410 ps after it. The views agree with the flat timing within 9.7 ps for
-setup at every corner, and within 34.7 ps for hold at SS, 24.5 ps at TT and 19.6 ps at FF.
+Because the block's registers are clocked 329 to 546 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 332 ps after it. The views
+agree with the flat timing within 11.9 ps for setup at SS, 3.5 ps at TT and 2.4 ps at FF,
+and within 34.4 ps for hold at SS, 24.9 ps at TT and 19.3 ps at FF. The check allows
+15 ps, and 5% more of the figure for hold. A view of the wrong corner fails it: the fast
+view timed against the flat SS netlist differs on 5,067 port checks, worst by 320.4 ps on
+``tx6_valid`` setup.
 A view keeps one delay per arc, taken from the late timing, so its clock to output in a hold
 check is up to about 4% later than the flat early timing. The views hold nominal delays and
 no OCV derate, which the switch's own constraints must add.
@@ -242,39 +247,40 @@ reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 592.2
-     - 447.5
-     - 367.1
-     - T5, hand-off
+     - 545.9
+     - 406.6
+     - 329.4
+     - T11, hand-off
    * - ``reg_clk`` mean register arrival
-     - 111.5
-     - 80.4
-     - 62.5
-     - T5, hand-off
+     - 128.2
+     - 93.5
+     - 73.2
+     - T11, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 368.5
-     - not taken
-     - 274.3
-     - T5, final stage
+     - 335.0
+     - 271.4
+     - 239.3
+     - T11, tap table
    * - spread of the eight taps
-     - 34.2
-     - not taken
-     - 31.8
-     - T5, final stage
+     - 4.1
+     - 3.5
+     - 3.5
+     - T11, tap table
    * - partition's mean register arrival below its clock pin
-     - 220.6
-     - 175.7
-     - 153.1
-     - P4, partition views
+     - 206.5
+     - 165.0
+     - 144.1
+     - P6, partition views
 
 The hand-off figures start from an ideal edge at the pin, as the Liberty views do. The final
 stage's start from the BUFx4 that the SDC puts on every input, clock pins included.
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
-levels at SS with OCV, the latest sinks, the counter macros' clock pins, are clocked 752.2 ps
-after the pin edge, and the skew is 228.0 ps (runs P4 and T5, flat
-clock script). The mean arrival moves by about 225 ps between SS and FF, and each corner's
-Liberty view carries its own.
+levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 700.1 ps after
+the pin edge, and the skew is 194.4 ps (runs P6 and T11, flat clock script). The
+partitions' registers arrive at 551.7 to 617.9 ps, the top's at 505.7 to 700.1 ps and the
+counter macros at 559.3 to 681.5 ps. The mean arrival moves by about 216 ps between SS and
+FF, and each corner's Liberty view carries its own.
 
 Resets
 ------
@@ -351,38 +357,40 @@ Power
      - Value
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
-     - 101.140 mW
-     - P4 and T5, idle power script
+     - 101.100 mW
+     - P6 and T11, idle power script
    * - standard-cell power idle, root gate closed
-     - 7.913 mW, 7.82% of full load against at most 15%
-     - P4 and T5, idle power script
+     - 7.858 mW, 7.77% of full load against at most 15%
+     - P6 and T11, idle power script
    * - one partition on the workload, SS, macros by Liberty only
-     - 31.09 mW
-     - P4, sign-off
+     - 31.08 mW
+     - P6, sign-off
    * - SRAM power assumed for the drop analysis
      - 8.4 mW per partition, 9.6 mW in the top
      - specification
    * - power of the whole design in the top's drop analysis
      - 303 mW
-     - T5, sign-off
+     - specification, section Budgets
    * - static IR drop, top
-     - 6.28% on VDD, 5.18% on VSS, against 2.0%
-     - T5, sign-off
+     - 1.56% on VDD, 1.30% on VSS, against 2.0%
+     - T11, sign-off
    * - static IR drop, partition
-     - 0.502% on VDD, 0.48% on VSS, against 0.5%
-     - P4, sign-off
+     - 0.370% on VDD, 0.356% on VSS, against 0.5%
+     - P6, sign-off
 
 Power enters through bumps on M9. The bump sites lie on a 40 um grid of 15 columns and 7
-rows, VDD and VSS alternating like a chessboard. Each bump column sits over a pair of VDD and
-VSS straps of the M9 mesh (1.6 um wide, each net every 20 um), and each bump feeds its own
-net's strap at three points under its 16 um pad. That gives 151 VDD and 156 VSS feed points,
-which the hand-off lists as the bump points the grid was judged with (run T5). The LEF
-abstract gives the 28 VDD and 28 VSS M9 straps as the supply pins. The drop figures hold only
-for a package that feeds the straps at those points.
+rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only power, in
+2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
+three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
+VSS feed points, which the hand-off lists as the bump points the grid was judged with
+(``chimbote_a2a_power_sources.toml``, run T11). The LEF abstract gives the M9 straps as the
+supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
+that feeds the straps at those points.
 
-The worst drop on VDD is 44 mV at the counter macro ``u_offset_allocator.u_counter_ram_6`` in
-the spine. The partitions' own supply pins already lose 32.5 mV (4.6%), so the resistance from
-the M9 bumps down to M6 is too high for the design's current, not only in the spine (run T5).
+The worst drop on VDD is 10.9 mV (1.56%) at the counter macro
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T11, sign-off).
+The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
+floorplan, section Power grid.
 
 Scan
 ----
@@ -394,7 +402,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P4 and T5, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P6 and T11, hand-off)
    :header-rows: 1
 
    * - Chain
@@ -437,33 +445,27 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
 Each partition chain holds 1,361 flops. A pattern shifted in at ``scan_in[c]`` leaves
 ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays. Flat at SS in ``shift`` setup passes by 777.6 ps, and hold misses by
-32.8 ps at SS and 35.6 ps at FF, as in ``func`` (runs P4 and T5, flat timing script). The
-worst hold miss of the top's sign-off at FF is on a scan stitch, from ``scan_in[7]`` to
-``u_partition_4/scan_in[3]`` (run T5).
+netlists, without delays (run T11). Flat at SS in ``shift`` setup passes by 827.3 ps and
+hold by 21.5 ps, and at FF hold misses by 7.4 ps on the register bus, as in ``func`` (runs
+P6 and T11, flat timing script). The top's own sign-off meets hold in ``shift`` at every
+corner (run T11).
 
 Open items
 ----------
 
 Every miss below stands in the sign-off's list of pending items with its figure.
 
-* The body of this note was written from runs P4 and T5, and its figures name those
-  runs. The final runs are P6 (partition, signed off) and T9 (top), and the figures
-  below are theirs. The hand-off views have not been written again from them.
-* The top's last sign-off run is run T9's. It finds no open net, LVS and DRC clean and a
-  static drop of 1.56% on VDD and 1.30% on VSS against 2.0%, so the grid fits its share.
-* The top's clock misses its flat targets. Flat at SS with OCV, insertion is 869.3 ps
-  against 595 ps and skew 280.7 ps against 100 ps, since the top's registers and the
-  counter macros arrive up to 214 ps after the partitions' registers. The taps spread
-  over 5.3 ps against 20 ps. Port skew at SS is 77.6 ps against 58.8 ps (runs P6 and T9).
-  The partition's registers spread over 89.1 ps at SS (run P6), more than the flat skew
-  limit leaves them.
-* Top setup misses by 44.3 ps at SS on 13 endpoints, and top hold by 24.4 ps at SS,
-  32.5 ps at TT and 44.0 ps at FF on up to 17 endpoints, mostly from the spine stations
-  into the allocator. Across a partition boundary, flat setup misses by 35.1 ps on the
-  register bus into ``u_partition_7`` and flat hold by 13.2 ps at FF from ``tx1_ready``
-  into ``u_partition_1`` (runs P6 and T9).
-* 332 pins of the top exceed the 320 ps slew limit at SS, up to 523.2 ps (run T9).
+* The top's sign-off run is run T11's. Setup, hold and the port registers' clock meet
+  their limits at SS, TT and FF in both modes, DRC and LVS are clean and the static drop
+  is 1.56% on VDD and 1.30% on VSS against 2.0%. 21 pins exceed the 320 ps slew limit at
+  SS, up to 377.0 ps, on long spine wires.
+* Flat timing with the partition's netlist misses hold by 7.4 ps at FF on 14 endpoints,
+  all on the register bus from ``u_register_port.cfg_wdata`` into the ``access_data``
+  registers of partitions 1 and 5 (runs P6 and T11). Setup and hold at SS are met.
+* The top's clock misses its flat targets: insertion 700.1 ps against 595 ps and skew
+  194.4 ps against 100 ps at SS with OCV. The taps spread over 4.5 ps against 20 ps (runs
+  P6 and T11). The partition's registers spread over 89.1 ps at SS (run P6), more than
+  the flat skew limit leaves them.
 * The bench's mutant draw catches 23 of 30 against a bar of 26. Two survivors keep the
   root gate open, which only a probe inside the design sees; two are out of reach of the
   port timing; three change what the specification leaves free.

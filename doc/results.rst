@@ -24,14 +24,14 @@ so those paths are estimates.
      - P6, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - setup -44.3 ps on 13 endpoints, hold -24.4 ps at SS, -32.5 ps at TT and -44.0 ps
-       at FF on 17 endpoints, after one ECO round
-     - T9, sign-off
+     - met at every corner in both modes (setup +2.1 ps at SS, hold +4.1 ps at FF in the
+       final stage's timing)
+     - T11, sign-off
    * - Flat setup and hold across both levels
      - as above
-     - setup -44.3 ps at SS on 21 endpoints, hold -26.4 ps at SS and -44.0 ps at FF on 30
-       endpoints; across a partition boundary setup -35.1 ps and hold -13.2 ps at FF
-     - T9 and P6, flat timing script
+     - setup +2.1 ps at SS, hold +21.5 ps at SS and -7.4 ps at FF on 14 endpoints of the
+       register bus into partitions 1 and 5
+     - T11 and P6, flat timing script
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
@@ -39,42 +39,46 @@ so those paths are estimates.
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T9, channel script
+     - T11, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 7.97%, top 18.34%, flat 9.07%
-     - P6, T9, SLVT script
+     - partition 7.97%, top 18.24%, flat 9.06%
+     - P6, T11, SLVT script
    * - Hold buffers
      - under 8% of cell area
-     - partition 5.05%, top 5.56%, flat 5.11%
-     - P6, T9, hold-buffer script
+     - partition 5.05%, top 5.71%, flat 5.13%
+     - P6, T11, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - 869.3 ps flat at SS with OCV, latest at the counter macros
-     - T9 and P6, clock script
+     - 700.1 ps flat at SS with OCV, latest at ``u_offset_allocator.row[511]``
+     - T11 and P6, clock script
    * - Clock skew
      - at most 100 ps
-     - 280.7 ps flat at SS with OCV (top registers 640.7 to 826.3 ps, partition
-       registers 588.5 to 655.7 ps); the partition's own registers 89.1 ps at SS with OCV
-       in its slow view (run P5: 119.5 ps)
-     - T9 and P6, clock script; P6, partition view
+     - 194.4 ps flat at SS with OCV (top registers 505.7 to 700.1 ps, partition
+       registers 551.7 to 617.9 ps, counter macros 559.3 to 681.5 ps); the partition's
+       own registers 89.1 ps at SS with OCV in its slow view
+     - T11 and P6, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
-     - 4.9 ps at SS and 3.6 ps at FF in the routed top's table, mean 369.4 ps at SS;
-       5.3 ps flat at SS with OCV
-     - T9, final stage and clock script
+     - 4.1 ps at SS, 3.5 ps at TT and 3.5 ps at FF in the routed top's table, mean
+       335.0 ps at SS; 4.5 ps flat at SS with OCV
+     - T11, tap table and clock script
+   * - Port registers' clock skew
+     - at most 58.8 ps
+     - partition 33.8 ps at SS; top 21.7 ps at SS, 19.7 ps at TT and 36.8 ps at FF
+     - P6, T11, sign-off
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.77% (7.850 mW idle, 101.080 mW full load, flat at SS, macros left out)
-     - P6, T9, idle power script
+     - 7.77% (7.858 mW idle, 101.100 mW full load, flat at SS, macros left out)
+     - P6, T11, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
      - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
-     - P6, sign-off; T9, sign-off
+     - P6, sign-off; T11, sign-off
    * - Slew
      - 320 ps
-     - partition met; top 332 pins over at SS, up to 523.2 ps, after one ECO round
-     - P6, T9, sign-off
+     - partition met; top 21 pins over at SS, 18 at TT and 25 at FF, up to 377.0 ps
+     - P6, T11, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

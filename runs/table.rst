@@ -197,3 +197,27 @@ placement is the placer's routability estimate, not a global route.
      - 0 after 17 passes, ECO route 0 after 8; no net open
      - 5,375 (sign-off)
      - t9_eco_and_tree_repair.rst
+   * - T10
+     - chimbote_a2a
+     - f9eb7c1
+     - two more ECO rounds on run T9's routed top, with the groups balanced on the
+       extracted wires, final stage, GDS and sign-off run
+     - -7.0 (sign-off, extracted)
+     - -19.8 (sign-off)
+     - met at SS, TT and FF (sign-off)
+     - none
+     - ECO routes 0 after 7 and 5 passes; no net open
+     - 5,412 (sign-off)
+     - t10_eco_rounds.rst
+   * - T11
+     - chimbote_a2a
+     - f9eb7c1
+     - trunk repeater and a fourth ECO round on run T10's third round, final stage, GDS,
+       hand-off and sign-off run
+     - +2.1 (sign-off, extracted)
+     - 0 (sign-off)
+     - met at SS, TT and FF (sign-off)
+     - none
+     - trunk route 0 after 3 passes, ECO route 0 after 4; no net open
+     - 5,416 (sign-off)
+     - t11_trunk_repeater.rst
