@@ -77,7 +77,10 @@ and hold -7.4 ps at FF on 14 endpoints in both modes. Every miss is on the regis
 from ``u_register_port.cfg_wdata`` into the ``access_data`` registers of partitions 1 and
 5, which the top's own timing with the partition's view passes. Run T10's flat run met
 hold at FF (+1.1 ps on the same bus) and missed setup by 7.0 ps on one endpoint. The
-clock paths of these 14 endpoints were not read.
+clock paths of these 14 endpoints were not read. The table of hold closure between
+neighbours (``make neighbour-hold``) puts the bus's common clock point at
+``clock_trunk_0/Y``, with 6.6 ps of reconvergence credit at FF, and counts 22 hold cells
+in the top and 1,440 in the partitions on its worst paths.
 The flat clock script reads, at SS with OCV::
 
    core_clk   49021     700.1  194.4   262.8  u_offset_allocator.row[511]$_SDFFE_PP0P_/CLK
@@ -100,6 +103,18 @@ The hand-off (``make handoff``) and the Liberty check were made from this databa
 views agree with flat timing within 11.9 ps for setup and 34.4 ps for hold at SS, and the
 fast view timed against the flat SS netlist fails on 5,067 port checks, worst by
 320.4 ps on ``tx6_valid`` setup, as a view of the wrong corner should.
+
+Release runs
+------------
+
+Both levels ran with the release bars (``--release``), each in an output folder of its
+own. The partition's run read run P6's final database::
+
+   SIGNOFF PASS dispatch_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run read this run's final database::
+
+   TOP_RELEASE
 
 Slew
 ----
