@@ -156,8 +156,10 @@ names, measures them on the global route's parasitics, with the tree's nets take
 from the clock routing stage's extraction, adds or removes delay buffers in up to four
 passes, and routes the design once more from the start.
 
-Each ECO round balances the groups a third time, on the extracted wires of the routed
-top. A first try in run T5E added buffers at the head, whose pre-routed net then lost its
+The first three ECO rounds balance the groups a third time, on the extracted wires of
+the routed top. The round after the trunk stage leaves them as they are, since the
+trunk's repeater moves the taps and the core groups together; a balance there moved two
+groups by up to 110 ps and cost 561 hold cells (run T11). A first try in run T5E added buffers at the head, whose pre-routed net then lost its
 extraction. The ECO now takes delay buffers from the end of a chain, next to the leaf
 buffer, or adds them there, so the head's net keeps its wire. It picks for each group the
 count that keeps the larger of its misses at SS and FF smallest, since the free-running

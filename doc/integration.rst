@@ -460,8 +460,9 @@ Every miss below stands in the sign-off's list of pending items with its figure.
   is 1.56% on VDD and 1.30% on VSS against 2.0%. 21 pins exceed the 320 ps slew limit at
   SS, up to 377.0 ps, on long spine wires.
 * Flat timing with the partition's netlist misses hold by 7.4 ps at FF on 14 endpoints,
-  all on the register bus from ``u_register_port.cfg_wdata`` into the ``access_data``
-  registers of partitions 1 and 5 (runs P6 and T11). Setup and hold at SS are met.
+  all on the register bus from ``u_register_port.cfg_wdata`` into the partitions'
+  ``access_data`` registers, the worst in partitions 1 and 5 (runs P6 and T11). Setup
+  and hold at SS are met.
 * The top's clock misses its flat targets: insertion 700.1 ps against 595 ps and skew
   194.4 ps against 100 ps at SS with OCV. The taps spread over 4.5 ps against 20 ps (runs
   P6 and T11). The partition's registers spread over 89.1 ps at SS (run P6), more than

@@ -30,7 +30,7 @@ so those paths are estimates.
    * - Flat setup and hold across both levels
      - as above
      - setup +2.1 ps at SS, hold +21.5 ps at SS and -7.4 ps at FF on 14 endpoints of the
-       register bus into partitions 1 and 5
+       register bus into the partitions
      - T11 and P6, flat timing script
    * - Partition utilization
      - 54%

@@ -69,18 +69,19 @@ the port registers' clock now meet their limits at SS, TT and FF in both modes::
 DRC, LVS, routing, the grid, levels and goals passed. The run's verdict was FAIL, since
 the pending rows for slack and clocks still held run T9's misses and nothing failed under
 them. The rows are removed; run again alone (``--only slack,clocks``, its own output
-folder) both pass, slack on 42 of 42 items and clocks on 16 of 16. The mutant draw stays at 23 of 30, and the slew row
-stays open.
+folder) both pass, slack on 42 of 42 items and clocks on 16 of 16. The mutant draw stays
+at 23 of 30, and the slew row stays open.
 
-The flat timing script, on both levels' sign-off netlists and SPEF, reads setup +2.1 ps at SS and hold +21.5 ps at SS,
-and hold -7.4 ps at FF on 14 endpoints in both modes. Every miss is on the register bus
-from ``u_register_port.cfg_wdata`` into the ``access_data`` registers of partitions 1 and
-5, which the top's own timing with the partition's view passes. Run T10's flat run met
-hold at FF (+1.1 ps on the same bus) and missed setup by 7.0 ps on one endpoint. The
-clock paths of these 14 endpoints were not read. The table of hold closure between
-neighbours (``make neighbour-hold``) puts the bus's common clock point at
-``clock_trunk_0/Y``, with 6.6 ps of reconvergence credit at FF, and counts 22 hold cells
-in the top and 1,440 in the partitions on its worst paths.
+The flat timing script, on both levels' sign-off netlists and SPEF, reads setup +2.1 ps at
+SS and hold +21.5 ps at SS, and hold -7.4 ps at FF on 14 endpoints in both modes. Every
+miss is on the register bus from ``u_register_port.cfg_wdata`` into the partitions'
+``access_data`` registers, the worst in partitions 1 and 5, which the top's own timing with the partition's view
+passes. Run T10's flat run met hold at FF (+1.1 ps on the same bus) and missed setup by
+7.0 ps on one endpoint. The clock paths of these 14 endpoints were not read. The table of
+hold closure between neighbours (``make neighbour-hold``) puts the bus's common clock
+point at ``clock_trunk_0/Y``, with 6.6 ps of reconvergence credit at FF, and counts 22
+hold cells in the top and 1,440 in the partitions on its worst paths.
+
 The flat clock script reads, at SS with OCV::
 
    core_clk   49021     700.1  194.4   262.8  u_offset_allocator.row[511]$_SDFFE_PP0P_/CLK
@@ -90,8 +91,9 @@ The flat clock script reads, at SS with OCV::
    tap spread 4.5
 
 The latest sinks are the allocator's rows in ``core_4``, whose chain has no delay buffer
-left, and the earliest are the core groups on the trunk's west half, which the fourth
-round did not balance again.
+left. On the trunk stage's extraction the earliest groups were ``core_1`` and ``core_2``,
+at 479.0 and 495.7 ps midway at SS without OCV against a target of 541.5 ps, and the
+fourth round did not balance them again.
 
 On the final databases the utilization, channel, SLVT and hold-buffer scripts pass:
 partition 53.82%, channels 4.97 to 10.15 um, SLVT 7.97% (partition), 18.24% (top) and
@@ -114,7 +116,10 @@ own. The partition's run read run P6's final database::
 
 The top's run read this run's final database::
 
-   TOP_RELEASE
+   SIGNOFF FAIL chimbote_a2a (not signed off): 28 passed; failed: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the top's two open rows, the slew pins and
+the mutant draw, fail it. Everything else passed, slack and clocks included.
 
 Slew
 ----
