@@ -75,12 +75,18 @@ at 23 of 30, and the slew row stays open.
 The flat timing script, on both levels' sign-off netlists and SPEF, reads setup +2.1 ps at
 SS and hold +21.5 ps at SS, and hold -7.4 ps at FF on 14 endpoints in both modes. Every
 miss is on the register bus from ``u_register_port.cfg_wdata`` into the partitions'
-``access_data`` registers, the worst in partitions 1 and 5, which the top's own timing with the partition's view
-passes. Run T10's flat run met hold at FF (+1.1 ps on the same bus) and missed setup by
-7.0 ps on one endpoint. The clock paths of these 14 endpoints were not read. The table of
-hold closure between neighbours (``make neighbour-hold``) puts the bus's common clock
-point at ``clock_trunk_0/Y``, with 6.6 ps of reconvergence credit at FF, and counts 22
-hold cells in the top and 1,440 in the partitions on its worst paths.
+``access_data`` registers, the worst in partitions 1 and 5, which the top's own timing
+with the partition's view passes. Run T10's flat run met hold at FF (+1.1 ps on the same
+bus) and missed setup by 7.0 ps on one endpoint. On the worst path at FF,
+``cfg_wdata[21]`` is clocked 233.0 ps after the pin edge and
+``u_partition_1/u_registers.access_data[21]`` 430.9 ps after it. The register port's
+registers belong to ``core_1``, the only group left on the trunk's first segment. With the
+segment's load cut to that group's head and the repeater, ``core_1`` came out 62 ps ahead
+of the target at SS (479.0 against 541.5 ps, midway) and further ahead at FF, and the
+fourth round, which did not balance, left it there. The table of hold closure between
+neighbours (``make neighbour-hold``) puts the bus's common clock point at
+``clock_trunk_0/Y``, with 6.6 ps of reconvergence credit at FF, and counts 22 hold cells
+in the top and 1,440 in the partitions on its worst paths.
 
 The flat clock script reads, at SS with OCV::
 
@@ -165,9 +171,9 @@ Not done
 
 * 21 pins exceed the slew limit at SS, on long spine wires (see Slew).
 * Flat hold misses by 7.4 ps at FF on 14 endpoints of the register bus (see Sign-off).
-  The top's ECO times the partitions by their view and cannot see them; a hold margin on
-  the bus's partition pins, or a fifth round with the groups balanced once more, was
-  not tried.
+  The top's ECO times the partitions by their view and cannot see them. A fifth round
+  that only adds delay buffers to the groups ahead of their target, ``core_1`` first,
+  was not tried.
 * Flat insertion and skew miss (700.1 and 194.4 ps). The first try's balance after the
   repeater shows that a balance on the faster tree needs its own extraction before the
   repair that follows it.
