@@ -4,11 +4,13 @@ Chimbote-A2A clocking
 The core clock enters at the ``clk`` pin on the west die edge and reaches the eight
 partitions through a scripted H-tree along the spine. Each partition builds its own
 tree below its clock pin. The top's registers are balanced to the partitions' mean
-register arrival, so the skew limit holds flat across both levels. The register
+register arrival, so that the skew limit can hold flat across both levels. The register
 port runs on its own clock, ``reg_clk``, asynchronous to ``clk``. The insertion, skew
 and tap budgets are derived in Chimbote-A2A specification, section Budgets. Both trees
 are built (runs P2, P3 and T2). The table of tap arrivals is in Chimbote-A2A tap
-arrivals. Flat insertion and skew wait for the routed top.
+arrivals. On the routed top of run T11 the taps lie within 4.5 ps of each other flat, and
+flat insertion and skew are 700.1 ps and 194.4 ps against 595 ps and 100 ps (see the
+README's open items).
 
 Clocks and modes
 ----------------
@@ -130,7 +132,8 @@ Top registers and stations
 
 The allocator, the core side of the register port and the rest of the top's core
 logic hang off the trunk through their own local trees. They are delayed to the
-partitions' mean register arrival (about 525 ps, estimate), not to the taps.
+partitions' mean register arrival, not to the taps. That target was 541.5 ps at SS on
+the extraction of run T11's trunk stage.
 
 Every crossing between a partition and the spine goes through a station. Station A
 of a partition takes its clock from that partition's drop, and station B of a
