@@ -24,8 +24,7 @@ so those paths are estimates.
      - P6, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - met at every corner in both modes (setup +2.1 ps at SS, hold +4.1 ps at FF in the
-       final stage's timing)
+     - met at every corner in both modes (setup +2.1 ps at SS, hold +4.1 ps at FF)
      - T11, sign-off
    * - Flat setup and hold across both levels
      - as above
