@@ -120,5 +120,8 @@ Not done
 * Five endpoints miss setup by up to 7.0 ps, and 27 pins exceed the slew limit at SS.
 * The free-running group's RVT delay chain and the tree's SLVT buffers scale apart, so
   ``u_root_clock.rx_valid_seen`` arrives 64 ps early at TT and 80 ps early at FF.
-* The flat timing and clock scripts, the targets and the hand-off were not run on this
-  database; run T11 followed.
+* The targets and the hand-off were not run on this database; run T11 followed. The
+  flat timing script read setup -7.0 ps at SS on one endpoint and hold met (+1.1 ps at
+  FF), and the flat clock script an insertion of 769.0 ps and a skew of 183.0 ps at SS
+  with OCV (top registers 598.3 to 769.0 ps, partition registers 585.9 to 652.1 ps,
+  counter macros 593.6 to 750.4 ps, taps within 4.5 ps).
