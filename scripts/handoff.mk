@@ -5,7 +5,7 @@
 # write only in HANDOFF, so HANDOFF=/some/folder makes a trial hand-off beside the real one.
 HANDOFF ?= $(BUILD)/handoff
 # The partition's run, then the top's
-HANDOFF_RUNS ?= P6 T11
+HANDOFF_RUNS ?= P6 T12
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
@@ -49,7 +49,7 @@ handoff:
 	cp $(HANDOFF_TOP_FINAL)/6_final.v $(HANDOFF_TOP)/chimbote_a2a.v
 	cp $(HANDOFF_SOURCES) $(HANDOFF_TOP)/chimbote_a2a_power_sources.toml
 	cp constraints/chimbote_a2a.func.sdc constraints/chimbote_a2a.shift.sdc $(HANDOFF_TOP)/
-	cp flow/top/clock_tree.tcl flow/top/trunk_split.tcl doc/tap_arrivals.rst $(HANDOFF_TOP)/
+	cp flow/top/clock_tree.tcl flow/top/trunk_split.tcl flow/top/tree_slew.tcl doc/tap_arrivals.rst $(HANDOFF_TOP)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_TOP_FINAL)/6_final.spef $(HANDOFF_TOP)/chimbote_a2a_$$corner.spef || exit 1; \
 	done

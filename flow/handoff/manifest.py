@@ -44,6 +44,8 @@ ENTRIES = [
      "the scan chains traced through both final netlists: ports, clock, length, partitions, inversions, lockup latches"),
     (r"chimbote_a2a/clock_tree\.tcl", "top", "the script that builds the top's H-tree"),
     (r"chimbote_a2a/trunk_split\.tcl", "top", "the ECO stage that puts a repeater on each long trunk segment of the H-tree"),
+    (r"chimbote_a2a/tree_slew\.tcl", "top",
+     "the ECO stage that puts a repeater on each tree net whose extraction breaks the slew limit"),
     (r"chimbote_a2a/tap_arrivals\.rst", "top", "the table of tap arrivals on the routed top"),
     (r"logs/[a-z_]+\.log", "both", "log of a hand-off step"),
 ]

@@ -56,6 +56,10 @@ repair_design -slew_margin 15 -cap_margin 10
 # database does not have, and crashed in the fifth round of run T11 (signal 11
 # in GlobalRouter::getPinGridPositions).
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+if {[info exists ::env(ECO_SLEW_SPLIT)] && $::env(ECO_SLEW_SPLIT)} {
+  source flow/top/slew_split.tcl
+  split_slow_nets $eco_reports/eco_slew_before.rpt BUFx12f_ASAP7_75t_R $eco_reports/slew_split.txt
+}
 
 # HOLD
 # The repairs estimate the nets again, the tree's too, so the extraction is
@@ -63,11 +67,12 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 # hold_endpoints.tcl). Nets that the repairs split keep their old extraction
 # for this step.
 source flow/top/hold_endpoints.tcl
+set partition_margin [expr {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] ? $::env(ECO_PARTITION_HOLD_MARGIN) : 5.0}]
 foreach round {1 2 3} {
   read_spef -corner slow $eco_spef
   read_spef -corner fast $eco_spef
   eco_figures "hold round $round"
-  if {[fix_hold_at_endpoints 5.0 10.0 $eco_reports/hold_endpoints_$round.txt] == 0} {
+  if {[fix_hold_at_endpoints 5.0 10.0 $eco_reports/hold_endpoints_$round.txt $partition_margin] == 0} {
     break
   }
 }

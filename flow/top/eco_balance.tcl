@@ -43,8 +43,19 @@ set snapshot [design_snapshot]
 # leaf nets. The groups are balanced again on the extraction, and the macro
 # buffers become SLVT. A round may leave the groups as they are
 # (ECO_BALANCE=0).
-if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
+# ECO_BALANCE=repeated balances only the groups whose head has a repeater
+# (see tree_slew.tcl), and leaves the others where the earlier rounds put them.
+set balance_mode [expr {[info exists ::env(ECO_BALANCE)] ? $::env(ECO_BALANCE) : 1}]
+if {$balance_mode ne "0"} {
   set branches [find_branches]
+  if {$balance_mode eq "repeated"} {
+    foreach group [dict keys $branches] {
+      if {[$block findInst clock_${group}_head_repeater] eq "NULL"} {
+        dict unset branches $group
+      }
+    }
+    puts "balance: groups with a repeater [dict keys $branches]"
+  }
   set taps {}
   foreach inst [find_partitions] {
     lappend taps [$inst getName]/clk

@@ -54,12 +54,48 @@ proc next_hold_serial {} {
   incr ::hold_serial
 }
 
-proc fix_hold_at_endpoints {margin setup_margin report} {
+# PARTITION PINS
+# The partition's timing view carries its internal clock and data delays
+# without the 5% derate, so a crossing from a top register into a partition
+# reads hold better at the top than flat. Run T11 read 11.8 to 13.0 ps between
+# the two on the register bus at FF. Such pins may be given a larger margin.
+proc partition_register_pin {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] getName] ne "dispatch_partition"} {
+    return 0
+  }
+  # The fanin reaches the clock ports through the registers' clock pins
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {[llength $starts] == 0} {
+    return 0
+  }
+  foreach start $starts {
+    # A port may come back as a port object rather than its pin
+    if {[catch {$start is_top_level_port} is_port]} {
+      set is_port 1
+    }
+    if {$is_port && [get_full_name $start] ni $clock_ports} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc fix_hold_at_endpoints {margin setup_margin report {partition_margin {}}} {
+  if {$partition_margin eq ""} {
+    set partition_margin $margin
+  }
   # Path ends do not outlive the next search, so their pins are taken at once.
   set targets [dict create]
   foreach corner {fast slow} {
     foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
-                   -endpoint_path_count 1 -slack_max $margin] {
+                   -endpoint_path_count 1 -slack_max [expr {max($margin, $partition_margin)}]] {
       dict set targets [get_full_name [$end pin]] [$end pin]
     }
   }
@@ -75,11 +111,15 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
   # the tree's extraction was read again.
   set measured {}
   foreach {name pin} $targets {
+    set pin_margin $margin
+    if {$partition_margin > $margin && [partition_register_pin $pin]} {
+      set pin_margin $partition_margin
+    }
     lappend measured [list $name $pin [endpoint_slack $pin min fast] [endpoint_slack $pin min slow] \
-      [endpoint_slack $pin max slow]]
+      [endpoint_slack $pin max slow] $pin_margin]
   }
   foreach entry $measured {
-    lassign $entry name pin fast slow setup
+    lassign $entry name pin fast slow setup pin_margin
     if {[string first / $name] < 0} {
       puts $out [format "%-70s %8.1f %8.1f %8.1f  port, left to the repair" $name $fast $slow $setup]
       incr skipped
@@ -91,8 +131,8 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
       incr skipped
       continue
     }
-    set need_fast [expr {$margin - $fast}]
-    set need_slow [expr {max(0.0, $margin - $slow)}]
+    set need_fast [expr {$pin_margin - $fast}]
+    set need_slow [expr {max(0.0, $pin_margin - $slow)}]
     if {$need_fast <= 0.0 && $need_slow <= 0.0} {
       continue
     }
@@ -118,7 +158,8 @@ proc fix_hold_at_endpoints {margin setup_margin report} {
     puts $out [format "%-70s %8.1f %8.1f %8.1f  %s" $name $fast $slow $setup [join $chain " "]]
   }
   close $out
-  puts "hold at endpoints: [dict size $targets] under $margin ps at FF or SS, $mended given $cells delay cells\
+  puts "hold at endpoints: [dict size $targets] under $margin ps at FF or SS ($partition_margin ps at a partition pin\
+    fed by a top register), $mended given $cells delay cells\
     ($short of them short of the setup room), $skipped left"
   return $cells
 }

@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T11
+TOP_RUN      ?= T12
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -167,7 +167,7 @@ $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/route/5_1_global_route.odb \
 # balanced on the same parasitics first. Each round starts from the final
 # wires of the one before and mends what its route left. Arguments are the
 # round's folder, its stage number, its input database and any settings of its own.
-TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
+TOP_ECO_FILES := flow/top/eco.tcl flow/top/hold_endpoints.tcl flow/top/slew_split.tcl flow/top/fixed_pins.tcl flow/top/common.tcl \
   flow/top/libraries.tcl flow/top/clock_figures.tcl flow/top/balance.tcl flow/top/crossings.tcl flow/top/eco_extract.tcl \
   flow/top/eco_common.tcl flow/top/eco_balance.tcl flow/top/eco_route.tcl flow/top/tree_repair.tcl flow/top/tree_opens.py $(TOP_SDC)
 
@@ -230,10 +230,31 @@ $(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
 $(TOP_BUILD)/eco4/5_7_eco.odb: $(TOP_BUILD)/eco4/5_6_trunk.odb $(call signature,top_eco_fourth,$(TOP_ECO_FILES))
 	$(call top_eco_round,$(TOP_BUILD)/eco4,5_7,$(TOP_BUILD)/eco4/5_6_trunk.odb,ECO_BALANCE=0)
 
-top-route: $(TOP_BUILD)/eco4/5_7_eco.odb
+# A fifth round splits the nets whose extraction breaks the slew limit, and gives
+# a partition pin fed by a top register 18 ps of hold margin in place of 5: the
+# partition's timing view leaves out the derate on its internal clock and data
+# paths, which flat timing of run T11 put at 11.8 to 13.0 ps on the register bus.
+$(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb,ECO_BALANCE=0 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18)
+
+# TREE REPEATERS AND LAST ROUND
+# A tree net that the fifth round's extraction still finds over the slew limit gets
+# a repeater at its middle (see tree_slew.tcl), and a sixth round balances the
+# groups that have one and repairs as the fifth did.
+$(TOP_BUILD)/eco6/5_9_tree.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
+  $(call signature,top_tree_slew,flow/top/tree_slew.tcl flow/top/slew_split.tcl flow/top/common.tcl flow/top/libraries.tcl \
+  flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/eco_common.tcl flow/top/tree_opens.py $(TOP_SDC))
+	@mkdir -p $(dir $@)
+	TREE_INPUT=$< TREE_OUTPUT=$@ TREE_SLEW_REPORT=$(TOP_BUILD)/eco5/eco_slew_after.rpt $(TOP_STEP_ENV) $(TOP_OPENROAD) \
+	  flow/top/tree_slew.tcl > $(@:.odb=.log) 2>&1 || { tail -30 $(@:.odb=.log); exit 1; }
+
+$(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18)
+
+top-route: $(TOP_BUILD)/eco6/5_10_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco4/5_7_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco6/5_10_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)

@@ -1,0 +1,137 @@
+source flow/top/common.tcl
+source flow/top/libraries.tcl
+source flow/top/clock_figures.tcl
+source flow/top/crossings.tcl
+source flow/top/eco_common.tcl
+source flow/top/slew_split.tcl
+set input $::env(TREE_INPUT)
+set output $::env(TREE_OUTPUT)
+set slew_report $::env(TREE_SLEW_REPORT)
+set reports [file dirname $output]
+read_db $input
+read_top_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+
+# The ECO rounds leave tree nets alone. A group's head may still drive a long
+# wire to the first buffer of its chain: in run T12's fifth round,
+# clock_core_6_head_out ran 200 um, 165 um of it on M2, and reached
+# clock_core_6_delay_7 at 320.7 ps at SS. Such a net gets an SLVT BUFx12f at
+# the middle, which takes the loads beyond it, and both halves are routed on
+# M6 and M7 as the clock routing stage routes the tree. The group's arrival
+# moves with it, so the next round balances the groups that have a repeater.
+set tree_master BUFx12f_ASAP7_75t_SL
+
+# SLOW TREE NETS
+set snapshot [design_snapshot]
+set nets [dict create]
+foreach name [slew_violators $slew_report] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" && [regexp {^clock_} [$net getName]]} {
+    dict lappend nets [$net getName] $iterm
+  }
+}
+set repeaters {}
+dict for {net_name violators} $nets {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far_x $driver_x
+  set far_y $driver_y
+  foreach iterm $violators {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set middle_x [expr {($driver_x + $far_x) / 2}]
+  set middle_y [to_dbu [snap [to_um [expr {($driver_y + $far_y) / 2}]] $row_height]]
+  set name [$driver getName]_repeater
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $tree_master] $name]
+  $repeater setLocation $middle_x $middle_y
+  $repeater setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${name}_out]
+  $far_net setSigType CLOCK
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend moved $iterm
+    }
+  }
+  set net_frozen [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $moved {
+    set load [$iterm getInst]
+    set frozen [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $far_net
+    $load setDoNotTouch $frozen
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $far_net
+  $net setDoNotTouch $net_frozen
+  $far_net setDoNotTouch $net_frozen
+  lappend repeaters $repeater
+  puts [format "%s: %.1f um from %s to its farthest slow load, %s at %.1f %.1f um takes %d loads" $net_name \
+    [to_um [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]] [$driver getName] $name \
+    [to_um $middle_x] [to_um $middle_y] [llength $moved]]
+}
+
+if {[llength $repeaters] == 0} {
+  puts "tree: no tree net over the slew limit"
+  write_db $output
+  exit
+}
+
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+foreach repeater $repeaters {
+  $repeater setPlacementStatus FIRM
+  $repeater setDoNotTouch 1
+}
+lassign [clear_changed_wires $snapshot] touched cleared
+puts "tree: $touched nets touched, $cleared of them lose their wires"
+
+# ROUTE
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -allow_congestion
+set_thread_count 8
+detailed_route -output_drc $reports/tree_slew_drc.rpt -verbose 1
+set_thread_count 4
+set markers [detailed_route_num_drvs]
+write_db $output
+if {$markers > 0} {
+  error "$markers routing markers after the tree's repeaters, see $reports/tree_slew_drc.rpt"
+}
+extract_and_read $reports/tree_slew.spef
+set opens {}
+foreach line [split [exec python3 flow/top/tree_opens.py $reports/tree_slew.spef --nets {^clock_}] "\n"] {
+  if {[llength $line] > 0} {
+    lappend opens [lindex $line 0]
+  }
+}
+if {[llength $opens] > 0} {
+  error "tree nets open after the repeaters: $opens"
+}
+eco_figures "after the tree's repeaters"
+report_check_types -max_slew -max_capacitance -violators > $reports/tree_slew_after.rpt
