@@ -729,7 +729,8 @@ partition where it stands, through the top. Its runs are these.
        cycle after it ends
    * - ``test=timeout``
      - sparse traffic at short legal ``TIMEOUT``, reservations around the timeout,
-       and isolated lone descriptors at ``TIMEOUT`` 128, 300 and 1023
+       and isolated lone descriptors at ``TIMEOUT`` 128, 300 and 1023 and in chains at
+       128, with and without port 0 at full rate, each checked against its exit window
    * - ``test=register_map``
      - every register, reset values, unmapped addresses, the ``TIMEOUT`` floor
    * - ``test=table_race``
@@ -740,17 +741,122 @@ descriptor, and that per context and destination the offsets are exactly 0 to N 
 each once.
 
 A lone descriptor must leave between ``TIMEOUT`` and ``TIMEOUT`` + 64 cycles after its
-record was accepted, as Egress states. This document gives no age tick and no
-pipeline latency, so the bench cannot bound a lone descriptor more tightly from it.
-It adds one rule from the coalescer's own description, whose age counts in ticks of
-8 cycles (``TIMEOUT`` bits 2 to 0 unused): a descriptor that is alone in its
-partition from acceptance to ``tx_valid`` waits for no landing, full region or
-round-robin, so its latency past 8 x floor(``TIMEOUT`` / 8) can vary only with
-where its reservation falls in the tick. All isolated lone descriptors of the
-``test=timeout`` run, at every ``TIMEOUT``, therefore lie within 8 cycles of each
-other past the whole ticks (the design gives 15 to 21). A fault that shifts
-every timeout by the same whole tick still passes, because only the 64-cycle
-bound fixes the latency absolutely.
+record was accepted, as Egress states. We hold an isolated lone descriptor, one that is
+alone in its partition from acceptance until its beat is taken, to a much tighter window,
+derived here from the pipeline.
+
+A region's age counts in ticks of 8 cycles, so ``TIMEOUT`` bits 2 to 0 are not used.
+With its first reservation the region stores the tick at which the round expires, which
+is floor(``TIMEOUT`` / 8) ticks after the first tick following the edge that takes the
+reservation. The round therefore expires 8 x floor(``TIMEOUT`` / 8) + 1 to
+8 x floor(``TIMEOUT`` / 8) + 8 edges after that edge, depending only on where the
+reservation falls in the tick. An isolated descriptor waits for no landing, full region
+or round-robin, so every other stage takes a fixed number of edges. The table counts
+them with ``tx_ready`` high, from the edge that accepts the record (edge 0) and from the
+edge at which the round expires (edge X).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Unit
+   * - 0
+     - ingress register
+     - ``record_ingress``
+   * - 1
+     - first table read, experts 0 to 3
+     - ``rank_lookup``
+   * - 2
+     - second table read, first half of the entries register
+     - ``rank_lookup``
+   * - 3
+     - second half of the entries register
+     - ``rank_lookup``
+   * - 4
+     - first occurrences
+     - ``rank_merge``
+   * - 5
+     - token register with the request lanes
+     - ``rank_merge``
+   * - 6
+     - head entry
+     - ``offset_request``
+   * - 7
+     - region lookup
+     - ``offset_request``
+   * - 8
+     - request register, edge 0 of the offset latency
+     - ``offset_request``
+   * - 9
+     - region state takes the reservation and its expiry tick
+     - ``descriptor_coalescer``
+   * - X
+     - round expired, at an age tick
+     - ``descriptor_coalescer``
+   * - X + 2
+     - send decision
+     - ``descriptor_coalescer``
+   * - X + 3
+     - read started, the beat of one loaded into its beat buffer
+     - ``descriptor_egress``
+   * - X + 4
+     - ``tx_valid`` and the beat in the egress registers
+     - ``descriptor_egress``
+   * - X + 5
+     - beat taken
+     - port
+
+The send decision trails the expiry by two edges, so that a token that looked the region
+up before the expiry was visible still joins the closing round. The fixed part is thus
+9 edges up to the reservation and 5 edges from the expiry to the transfer. The
+descriptor leaves 8 x floor(``TIMEOUT`` / 8) + 15 to 8 x floor(``TIMEOUT`` / 8) + 22
+cycles after its record was accepted, a window of one tick.
+
+One case adds a cycle. A partition's clock gate drops ``rx_ready`` one edge before it
+stops. A record accepted on that last edge reopens the gate, but the partition misses
+the edge after it, so the descriptor leaves one cycle later. The ports do not show when
+a partition's gate closes, so the bench allows that cycle for every isolated lone
+descriptor. Its window is 8 x floor(``TIMEOUT`` / 8) + 15 to
+8 x floor(``TIMEOUT`` / 8) + 23 cycles after acceptance, one tick and one cycle wide.
+
+The ``test=timeout`` run checks every isolated lone descriptor against this window. It
+replaces the bench's earlier rule, which checked only that the isolated descriptors lay
+within one tick of each other. A fault that moves every expiry by a whole tick kept that
+spread and passed the earlier rule, and it now fails. The run sends 204 isolated lone
+descriptors. Twenty-four follow long idle gaps at ``TIMEOUT`` 128, 300 and 1023. The rest
+come in chains at 128, in which each record on a port follows the exit of the one before
+by one cycle more, first on all eight ports and then on ports 1 to 7 while port 0 runs
+at full rate and keeps the root gate open. In that second sweep each chain has one
+record that meets the last edge of its partition's gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles past 8 x floor(``TIMEOUT`` / 8)
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+   * - Isolated lone descriptors
+     - 23
+     - 17
+     - 34
+     - 0
+     - 35
+     - 12
+     - 68
+     - 8
+     - 7
+
+Offers while a partition's clock runs meet ``rx_ready`` only every second cycle and step
+the reservation through the tick two cycles at a time, and no offer of the run lands on
+the point of the tick that gives 18.
 
 Whether the root clock gate closes is not visible at the ports, because the
 partitions' own gates already drop ``rx_ready`` when idle. The bench therefore has

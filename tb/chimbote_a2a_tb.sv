@@ -25,6 +25,13 @@ module chimbote_a2a_tb;
   localparam int TIMEOUT_FLOOR = 128;
   localparam int TIMEOUT_SLACK = 64;
   localparam int AGE_TICK = 8;              // cycles per tick of a region's age (TIMEOUT bits 2..0 unused)
+  localparam int ACCEPT_TO_RESERVE = 9;     // accepting edge to the reservation's region state edge
+  localparam int EXPIRY_TO_TAKE = 5;        // expiry tick edge to the edge that takes the beat
+  localparam int GATE_REOPEN = 1;           // edge lost by a record taken on its partition gate's last edge
+  localparam int ISOLATED_EARLIEST = ACCEPT_TO_RESERVE + 1 + EXPIRY_TO_TAKE;
+  localparam int ISOLATED_LATEST = ACCEPT_TO_RESERVE + AGE_TICK + EXPIRY_TO_TAKE + GATE_REOPEN;
+  localparam int ISOLATED_SPAN = ISOLATED_LATEST - ISOLATED_EARLIEST + 1;
+  localparam int ISOLATED_STEPS = 12;       // records per port and chain sweep
   localparam real REGISTER_PERIOD_NS = 10.0;
   localparam real EDGE_LEAD_NS = 0.02;      // a reset input falling this long before a clock edge
 
@@ -449,10 +456,11 @@ module chimbote_a2a_tb;
   bit lone_watch;
   int lone_shortest;
   int lone_longest;
-  bit isolated_watch;
+  logic [PORTS-1:0] isolated_watch;
   int isolated_count;
   int isolated_lowest;   // latency past AGE_TICK * floor(TIMEOUT / AGE_TICK)
   int isolated_highest;
+  int isolated_seen [ISOLATED_SPAN];
   int placed_at_ack;
   int race_choices [2];
 
@@ -640,9 +648,11 @@ module chimbote_a2a_tb;
     return (previous_timeout < timeout_value) ? previous_timeout : timeout_value;
   endfunction
 
-  // An isolated lone descriptor (alone in its partition from acceptance to tx_valid) has no
-  // landing, full region or round-robin to wait for, so its latency past the whole ticks of
-  // TIMEOUT varies only with where its reservation falls in the 8-cycle age tick.
+  // An isolated lone descriptor (alone in its partition from acceptance to tx_valid) waits for no
+  // landing, full region or round-robin. Only where its reservation falls in the 8-cycle age tick
+  // moves its latency, so it must leave within one tick past the whole ticks of TIMEOUT and the
+  // fixed pipeline latency. The window has one more cycle for a record taken on the last edge
+  // before its partition's clock gate closes, since the gate then skips an edge as it reopens.
   function automatic void note_isolated(input int port, input int count, input int latency);
     int past;
     if (count != 1) begin
@@ -653,9 +663,11 @@ module chimbote_a2a_tb;
     isolated_count++;
     isolated_lowest = (past < isolated_lowest) ? past : isolated_lowest;
     isolated_highest = (past > isolated_highest) ? past : isolated_highest;
-    if (isolated_highest - isolated_lowest >= AGE_TICK) begin
-      fail($sformatf("port %0d isolated lone descriptor left %0d cycles after acceptance at TIMEOUT %0d: isolated ones span %0d to %0d cycles past the whole ticks, more than one tick",
-                     port, latency, timeout_value, isolated_lowest, isolated_highest));
+    if (past < ISOLATED_EARLIEST || past > ISOLATED_LATEST) begin
+      fail($sformatf("port %0d isolated lone descriptor left %0d cycles after acceptance at TIMEOUT %0d, %0d past the whole ticks, outside the age tick window of %0d to %0d",
+                     port, latency, timeout_value, past, ISOLATED_EARLIEST, ISOLATED_LATEST));
+    end else begin
+      isolated_seen[past - ISOLATED_EARLIEST]++;
     end
   endfunction
 
@@ -698,7 +710,7 @@ module chimbote_a2a_tb;
           lone_shortest = (latency < lone_shortest) ? latency : lone_shortest;
           lone_longest = (latency > lone_longest) ? latency : lone_longest;
         end
-        if (isolated_watch) begin
+        if (isolated_watch[port]) begin
           note_isolated(port, count, latency);
         end
         if (latency_limit_on && latency > timeout_for(cycle - latency, 1'b1) + TIMEOUT_SLACK) begin
@@ -2514,16 +2526,77 @@ module chimbote_a2a_tb;
   task automatic isolated_lone(input int value);
     set_timeout(value);
     wait_cycles(64);
-    isolated_watch = 1'b1;
+    isolated_watch = '1;
     for (int port = 0; port < port_total; port++) begin
       offer_record(port, row_record((3 * port + value) % DESTINATIONS));
       wait_cycles(1 + port % 3);
     end
     drain(value + 300);
-    isolated_watch = 1'b0;
+    isolated_watch = '0;
+  endtask
+
+  // Chains of isolated records, one per port. Record n is offered n cycles after record n - 1 has
+  // left, so the early ones come before the partition's clock gate closes and move the reservation
+  // through the tick. Records after a closed gate all meet the tick at one point. With a busy port,
+  // that port carries full traffic instead and keeps the root gate open, so the other partitions'
+  // gates close on their own and one record of each chain meets the last edge of its gate.
+  task automatic isolated_sweep(input int value, input int steps, input int busy_port);
+    int step [PORTS];
+    int offer_at [PORTS];
+    int waited [PORTS];
+    bit waiting [PORTS];
+    logic [15:0] beats [PORTS];
+    int done;
+    set_timeout(value);
+    wait_cycles(64);
+    isolated_watch = '1;
+    done = 0;
+    for (int port = 0; port < port_total; port++) begin
+      step[port] = 0;
+      offer_at[port] = cycle;
+      waiting[port] = 1'b0;
+      if (port == busy_port) begin
+        isolated_watch[port] = 1'b0;
+        pattern[port] = PATTERN_ROW;
+        pattern_row[port] = DESTINATIONS - 1;
+        offer_mode[port] = OFFER_CONTINUOUS;
+        step[port] = steps;
+        done++;
+      end
+    end
+    while (done < port_total) begin
+      for (int port = 0; port < port_total; port++) begin
+        if (waiting[port]) begin
+          waited[port]++;
+          if (beats_count[port] != beats[port]) begin
+            waiting[port] = 1'b0;
+            offer_at[port] = cycle + step[port];
+            step[port]++;
+            if (step[port] == steps) begin
+              done++;
+            end
+          end else if (waited[port] > value + 300) begin
+            fail($sformatf("port %0d isolated record of step %0d not sent within %0d cycles", port,
+                           step[port], value + 300));
+            waiting[port] = 1'b0;
+            step[port] = steps;
+            done++;
+          end
+        end else if (step[port] < steps && cycle >= offer_at[port]) begin
+          beats[port] = beats_count[port];
+          offer_record(port, row_record((5 * port + step[port]) % DESTINATIONS));
+          waiting[port] = 1'b1;
+          waited[port] = 0;
+        end
+      end
+      @(posedge clk);
+    end
+    drain(value + 300);
+    isolated_watch = '0;
   endtask
 
   task automatic run_timeout();
+    int expected_isolated;
     load_tables(TABLE_ROW_RANK);
     register_write(ADDRESS_TIMEOUT, 5);
     register_check(ADDRESS_TIMEOUT, TIMEOUT_FLOOR, "TIMEOUT after writing 5");
@@ -2544,17 +2617,26 @@ module chimbote_a2a_tb;
     lone_sweep(200);
     lone_sweep(1023);
 
-    // isolated lone descriptors: at every TIMEOUT within one tick of each other past the whole ticks
+    // isolated lone descriptors: within the age tick window past the whole ticks at every TIMEOUT
     isolated_count = 0;
     isolated_lowest = 32'h7fff_ffff;
     isolated_highest = -1;
+    isolated_seen = '{default: 0};
     isolated_lone(TIMEOUT_FLOOR);
     isolated_lone(300);
     isolated_lone(1023);
-    $display("isolated lone descriptors: %0d, left %0d to %0d cycles past the whole ticks of TIMEOUT",
-             isolated_count, isolated_lowest, isolated_highest);
-    if (isolated_count < 3 * port_total) begin
-      fail($sformatf("%0d isolated lone descriptors seen, expected %0d", isolated_count, 3 * port_total));
+    isolated_sweep(TIMEOUT_FLOOR, ISOLATED_STEPS, -1);
+    isolated_sweep(TIMEOUT_FLOOR, ISOLATED_STEPS, 0);
+    $display("isolated lone descriptors: %0d, left %0d to %0d cycles past the whole ticks of TIMEOUT (window %0d to %0d)",
+             isolated_count, isolated_lowest, isolated_highest, ISOLATED_EARLIEST, ISOLATED_LATEST);
+    for (int past = ISOLATED_EARLIEST; past <= ISOLATED_LATEST; past++) begin
+      $display("isolated lone descriptors %0d cycles past the whole ticks: %0d", past,
+               isolated_seen[past - ISOLATED_EARLIEST]);
+    end
+    // three lone rounds on every port, the busy port left out of the second sweep
+    expected_isolated = 3 * port_total + ISOLATED_STEPS * (2 * port_total - 1);
+    if (isolated_count < expected_isolated) begin
+      fail($sformatf("%0d isolated lone descriptors seen, expected %0d", isolated_count, expected_isolated));
     end
     latency_limit_on = 1'b0;
     status_depth = 1;
@@ -2805,10 +2887,11 @@ module chimbote_a2a_tb;
     lone_watch = 1'b0;
     lone_shortest = 0;
     lone_longest = -1;
-    isolated_watch = 1'b0;
+    isolated_watch = '0;
     isolated_count = 0;
     isolated_lowest = 32'h7fff_ffff;
     isolated_highest = -1;
+    isolated_seen = '{default: 0};
     output_changes = 0;
     clk_rise_time = -1.0;
     reg_clk_rise_time = -1.0;
