@@ -87,6 +87,15 @@ on its own wide wires became 369 ps on the routed top. The ECO's trunk stage
 segment longer than 150 um, which takes the loads east of it, and routes the two halves
 on M6 and M7. In run T11 this brought the taps from 366.9 ps to 335.0 ps at SS.
 
+A group's head can also drive a long wire. In run T12, ``clock_core_6_head`` at the
+centre reached the first buffer of its chain 200 um east over a route that ran 165 um
+on M2, and that pin saw 320.7 ps at SS. The ECO's tree stage
+(``flow/top/tree_slew.tcl``) reads the slew report of the round before it and puts an
+SLVT BUFx12f at the middle of each tree net that breaks the limit, routed on M6 and M7
+like the trunk's repeater. The repeater makes its group earlier (``core_6`` came out at
+463.4 ps at SS against the target of 544.0 ps), so the round after it balances the groups
+that have one.
+
 The clock routing stage (``flow/top/clock_route.tcl``) routes these nets before any
 signal. It sets every other net aside for one session, so that the global and detailed
 routers see only the tree, with the grid and every cell's pins as obstacles. The tree's
@@ -162,7 +171,8 @@ passes, and routes the design once more from the start.
 The first three ECO rounds balance the groups a third time, on the extracted wires of
 the routed top. The round after the trunk stage leaves them as they are, since the
 trunk's repeater moves the taps and the core groups together; a balance there moved two
-groups by up to 110 ps and cost 561 hold cells (run T11). A first try in run T5E added buffers at the head, whose pre-routed net then lost its
+groups by up to 110 ps and cost 561 hold cells (run T11). The round after the tree stage
+balances only the groups whose head has a repeater (``ECO_BALANCE=repeated``). A first try in run T5E added buffers at the head, whose pre-routed net then lost its
 extraction. The ECO now takes delay buffers from the end of a chain, next to the leaf
 buffer, or adds them there, so the head's net keeps its wire. It picks for each group the
 count that keeps the larger of its misses at SS and FF smallest, since the free-running

@@ -3,19 +3,19 @@ chimbote_a2a,bench_cycles,8327
 chimbote_a2a,bench_four_destinations_tokens_per_cycle,4
 chimbote_a2a,bench_single_destination_tokens_per_cycle,4
 chimbote_a2a,bench_sustained_tokens_per_cycle,4
-chimbote_a2a,cell_area_um2,5416.46
+chimbote_a2a,cell_area_um2,5424.28
 chimbote_a2a,core_area_um2,158412
 chimbote_a2a,die_area_um2,162099
 chimbote_a2a,excepted_endpoints,360
 chimbote_a2a,exceptions,32
-chimbote_a2a,hold_slack_ns,0.00409
+chimbote_a2a,hold_slack_ns,0.005119
 chimbote_a2a,max_delays_ns,1.176
 chimbote_a2a,period_ns,1.176
-chimbote_a2a,power_mw,303.267
-chimbote_a2a,setup_slack_ns,0.002095
+chimbote_a2a,power_mw,303.282
+chimbote_a2a,setup_slack_ns,0.012262
 chimbote_a2a,synth_cells,26144
 chimbote_a2a,timed_endpoints,38800
-chimbote_a2a,wire_length_um,969413
+chimbote_a2a,wire_length_um,968353
 dispatch_partition,bench_cycles,8327
 dispatch_partition,bench_four_destinations_tokens_per_cycle,4
 dispatch_partition,bench_single_destination_tokens_per_cycle,4
