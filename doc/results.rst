@@ -24,13 +24,12 @@ so those paths are estimates.
      - P6, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - met at every corner in both modes (setup +2.1 ps at SS, hold +4.1 ps at FF)
-     - T11, sign-off
+     - met at every corner in both modes (setup +12.3 ps at SS, hold +5.1 ps at FF)
+     - T12, sign-off
    * - Flat setup and hold across both levels
      - as above
-     - setup +2.1 ps at SS, hold +21.5 ps at SS and -7.4 ps at FF on 14 endpoints of the
-       register bus into the partitions
-     - T11 and P6, flat timing script
+     - setup +10.7 ps at SS, hold +21.5 ps at SS and +2.4 ps at FF in both modes
+     - T12 and P6, flat timing script
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
@@ -38,46 +37,46 @@ so those paths are estimates.
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T11, channel script
+     - T12, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 7.97%, top 18.24%, flat 9.06%
-     - P6, T11, SLVT script
+     - partition 7.97%, top 18.20%, flat 9.06%
+     - P6, T12, SLVT script
    * - Hold buffers
      - under 8% of cell area
-     - partition 5.05%, top 5.71%, flat 5.13%
-     - P6, T11, hold-buffer script
+     - partition 5.05%, top 5.78%, flat 5.14%
+     - P6, T12, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - 700.1 ps flat at SS with OCV, latest at ``u_offset_allocator.row[511]``
-     - T11 and P6, clock script
+     - 708.6 ps flat at SS with OCV, latest at ``u_offset_allocator.row[430]``
+     - T12 and P6, clock script
    * - Clock skew
      - at most 100 ps
-     - 194.4 ps flat at SS with OCV (top registers 505.7 to 700.1 ps, partition
-       registers 551.7 to 617.9 ps, counter macros 559.3 to 681.5 ps); the partition's
+     - 201.2 ps flat at SS with OCV (top registers 507.3 to 708.6 ps, partition
+       registers 554.6 to 620.2 ps, counter macros 562.2 to 687.3 ps); the partition's
        own registers 89.1 ps at SS with OCV in its slow view
-     - T11 and P6, clock script; P6, partition view
+     - T12 and P6, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
-     - 4.1 ps at SS, 3.5 ps at TT and 3.5 ps at FF in the routed top's table, mean
-       335.0 ps at SS; 4.5 ps flat at SS with OCV
-     - T11, tap table and clock script
+     - 3.5 ps at SS, 3.3 ps at TT and 3.6 ps at FF in the routed top's table, mean
+       337.6 ps at SS; 3.8 ps flat at SS with OCV
+     - T12, tap table and clock script
    * - Port registers' clock skew
      - at most 58.8 ps
-     - partition 33.8 ps at SS; top 21.7 ps at SS, 19.7 ps at TT and 36.8 ps at FF
-     - P6, T11, sign-off
+     - partition 33.8 ps at SS; top 22.1 ps at SS, 22.3 ps at TT and 39.3 ps at FF
+     - P6, T12, sign-off
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.77% (7.858 mW idle, 101.100 mW full load, flat at SS, macros left out)
-     - P6, T11, idle power script
+     - 7.77% (7.859 mW idle, 101.110 mW full load, flat at SS, macros left out)
+     - P6, T12, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
      - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
-     - P6, sign-off; T11, sign-off
+     - P6, sign-off; T12, sign-off
    * - Slew
      - 320 ps
-     - partition met; top 21 pins over at SS, 18 at TT and 25 at FF, up to 377.0 ps
-     - P6, T11, sign-off
+     - met at both levels; the top's worst pin 318.9 ps at SS
+     - P6, T12, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

@@ -221,3 +221,16 @@ placement is the placer's routability estimate, not a global route.
      - trunk route 0 after 3 passes, ECO route 0 after 4; no net open
      - 5,416 (sign-off)
      - t11_trunk_repeater.rst
+   * - T12
+     - chimbote_a2a
+     - 6dcdb70
+     - fifth ECO round with slew splits and partition-pin hold margin, tree stage, sixth
+       round, final stage, GDS, hand-off, sign-off and release runs
+     - +12.3 (sign-off, extracted)
+     - 0 (sign-off)
+     - met at SS, TT and FF (sign-off)
+     - none
+     - fifth round 0 after a second route (DRT-1231 on the first), tree stage 0, sixth
+       round 0; no net open
+     - 5,424 (sign-off)
+     - t12_view_derate_and_slew.rst
