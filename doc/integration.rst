@@ -257,15 +257,15 @@ reset.
      - 73.2
      - T11, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 335.0
-     - 271.4
-     - 239.3
-     - T11, tap table
+     - 337.6
+     - 273.8
+     - 241.5
+     - T12, tap table
    * - spread of the eight taps
-     - 4.1
      - 3.5
-     - 3.5
-     - T11, tap table
+     - 3.3
+     - 3.6
+     - T12, tap table
    * - partition's mean register arrival below its clock pin
      - 206.5
      - 165.0
@@ -276,10 +276,10 @@ The hand-off figures start from an ideal edge at the pin, as the Liberty views d
 stage's start from the BUFx4 that the SDC puts on every input, clock pins included.
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
-levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 700.1 ps after
-the pin edge, and the skew is 194.4 ps (runs P6 and T11, flat clock script). The
-partitions' registers arrive at 551.7 to 617.9 ps, the top's at 505.7 to 700.1 ps and the
-counter macros at 559.3 to 681.5 ps. The mean arrival moves by about 216 ps between SS and
+levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 708.6 ps after
+the pin edge, and the skew is 201.2 ps (runs P6 and T12, flat clock script). The
+partitions' registers arrive at 554.6 to 620.2 ps, the top's at 507.3 to 708.6 ps and the
+counter macros at 562.2 to 687.3 ps. The mean arrival moves by about 216 ps between SS and
 FF, and each corner's Liberty view carries its own.
 
 Resets
@@ -357,11 +357,11 @@ Power
      - Value
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
-     - 101.100 mW
-     - P6 and T11, idle power script
+     - 101.110 mW
+     - P6 and T12, idle power script
    * - standard-cell power idle, root gate closed
-     - 7.858 mW, 7.77% of full load against at most 15%
-     - P6 and T11, idle power script
+     - 7.859 mW, 7.77% of full load against at most 15%
+     - P6 and T12, idle power script
    * - one partition on the workload, SS, macros by Liberty only
      - 31.08 mW
      - P6, sign-off
@@ -373,7 +373,7 @@ Power
      - specification, section Budgets
    * - static IR drop, top
      - 1.56% on VDD, 1.30% on VSS, against 2.0%
-     - T11, sign-off
+     - T12, sign-off
    * - static IR drop, partition
      - 0.370% on VDD, 0.356% on VSS, against 0.5%
      - P6, sign-off
@@ -383,12 +383,12 @@ rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only
 2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
 three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
 VSS feed points, which the hand-off lists as the bump points the grid was judged with
-(``chimbote_a2a_power_sources.toml``, run T11). The LEF abstract gives the M9 straps as the
+(``chimbote_a2a_power_sources.toml``, run T12). The LEF abstract gives the M9 straps as the
 supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
 that feeds the straps at those points.
 
 The worst drop on VDD is 10.9 mV (1.56%) at the counter macro
-``u_offset_allocator.u_counter_ram_1`` in the spine (run T11, sign-off).
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T12, sign-off).
 The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
 floorplan, section Power grid.
 
@@ -445,27 +445,28 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
 Each partition chain holds 1,361 flops. A pattern shifted in at ``scan_in[c]`` leaves
 ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays (run T11). Flat at SS in ``shift`` setup passes by 827.3 ps and
-hold by 21.5 ps, and at FF hold misses by 7.4 ps on the register bus, as in ``func`` (runs
-P6 and T11, flat timing script). The top's own sign-off meets hold in ``shift`` at every
-corner (run T11).
+netlists, without delays (run T12). Flat at SS in ``shift`` setup passes by 827.3 ps and
+hold by 21.5 ps, and at FF hold passes by 2.4 ps, as in ``func`` (runs P6 and T12, flat
+timing script). The top's own sign-off meets hold in ``shift`` at every corner (run T12).
 
 Open items
 ----------
 
 Every miss below stands in the sign-off's list of pending items with its figure.
 
-* The top's sign-off run is run T11's. Setup, hold and the port registers' clock meet
+* The top's sign-off run is run T12's, and its verdict is ``SIGNOFF OPEN`` with the
+  mutant draw the only open item. Setup, hold, slew and the port registers' clock meet
   their limits at SS, TT and FF in both modes, DRC and LVS are clean and the static drop
-  is 1.56% on VDD and 1.30% on VSS against 2.0%. 21 pins exceed the 320 ps slew limit at
-  SS, up to 377.0 ps, on long spine wires.
-* Flat timing with the partition's netlist misses hold by 7.4 ps at FF on 14 endpoints,
-  all on the register bus from ``u_register_port.cfg_wdata`` into the partitions'
-  ``access_data`` registers, the worst in partitions 1 and 5 (runs P6 and T11). Setup
-  and hold at SS are met.
-* The top's clock misses its flat targets: insertion 700.1 ps against 595 ps and skew
-  194.4 ps against 100 ps at SS with OCV. The taps spread over 4.5 ps against 20 ps (runs
-  P6 and T11). The partition's registers spread over 89.1 ps at SS (run P6), more than
+  is 1.56% on VDD and 1.30% on VSS against 2.0%. The worst slew pin reads 318.9 ps at SS
+  against 320 ps.
+* Flat timing with the partition's netlist passes, with hold +2.4 ps at FF (runs P6 and
+  T12). The partition's timing view carries its internal delays without the 5% derate,
+  so a crossing into a partition reads hold about 12 ps better at the top than flat. The
+  top keeps 18 ps of hold margin at the partitions' register-bus pins for that reason, and
+  an integrator who times against the views must allow for it too.
+* The top's clock misses its flat targets: insertion 708.6 ps against 595 ps and skew
+  201.2 ps against 100 ps at SS with OCV. The taps spread over 3.8 ps against 20 ps (runs
+  P6 and T12). The partition's registers spread over 89.1 ps at SS (run P6), more than
   the flat skew limit leaves them.
 * The bench's mutant draw catches 23 of 30 against a bar of 26. Two survivors keep the
   root gate open, which only a probe inside the design sees; two are out of reach of the
