@@ -10,7 +10,7 @@ Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, a
 clock, reset and scan structure in Chimbote-A2A clocking.
 
 The block is not signed off. The figures below come from the present databases, the
-partition of run P6 and the top of run T11, and each names its run. Figures marked
+partition of run P6 and the top of run T12, and each names its run. Figures marked
 *hand-off* were taken by the hand-off sessions from those same databases. Section Open
 items lists what still misses. The views are made by ``make handoff`` and listed with
 their checksums in the hand-off's manifest.
@@ -58,12 +58,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T11). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T12). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T11)
+.. list-table:: Pins by edge (run T12)
    :header-rows: 1
 
    * - Edge
@@ -94,7 +94,7 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T11)
+.. list-table:: Port columns on the north and south edges (x in um, run T12)
    :header-rows: 1
 
    * - Ports
@@ -166,13 +166,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T11,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T12,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T11, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T12, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -181,52 +181,56 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,248.5
-     - 1,171.8
-     - 307.7
-     - 275.1
+     - 1,249.6
+     - 1,172.1
+     - 310.5
+     - 277.6
    * - ``rxP_data``
-     - 1,378.5
-     - 1,403.0
-     - 332.4
-     - 277.4
+     - 1,380.9
+     - 1,405.0
+     - 335.3
+     - 279.9
    * - ``txP_ready``
-     - 1,244.6
-     - 1,302.3
-     - 321.9
-     - 275.1
+     - 1,247.0
+     - 1,304.4
+     - 324.8
+     - 277.6
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 9,737.7
-     - 9,856.1
+     - 9,733.0
+     - 9,853.1
      - none
-     - 2.2
+     - none
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T11, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T12, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 746.8 to 750.8
-     - 477.8 to 481.1
+     - 749.6 to 753.0
+     - 479.8 to 483.2
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 699.7 to 840.0
-     - 457.4 to 521.9
+     - 702.5 to 842.2
+     - 459.4 to 523.9
    * - ``reg_ack``, ``reg_rdata``
-     - 381.5 to 527.8
-     - 197.1 to 260.4
+     - 377.0 to 523.3
+     - 194.1 to 257.5
 
-Because the block's registers are clocked 329 to 546 ps after the pin edge on average
-(section Clocks), the ``clk`` inputs must stay stable for up to 332 ps after it. The views
-agree with the flat timing within 11.9 ps for setup at SS, 3.5 ps at TT and 2.4 ps at FF,
-and within 34.4 ps for hold at SS, 24.9 ps at TT and 19.3 ps at FF. The check allows
+Because the block's registers are clocked 332 to 549 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 335 ps after it. The views
+agree with the flat timing within 10.5 ps for setup at SS, 3.5 ps at TT and 2.4 ps at FF,
+and within 34.3 ps for hold at SS, 24.9 ps at TT and 19.2 ps at FF (run T12). The check allows
 15 ps, and 5% more of the figure for hold. A view of the wrong corner fails it: the fast
 view timed against the flat SS netlist differs on 5,067 port checks, worst by 320.4 ps on
-``tx6_valid`` setup.
+``tx6_valid`` setup (run T11).
 A view keeps one delay per arc, taken from the late timing, so its clock to output in a hold
 check is up to about 4% later than the flat early timing. The views hold nominal delays and
-no OCV derate, which the switch's own constraints must add.
+no OCV derate, which the switch's own constraints must add. The figures file beside the SS view reads setup at -49.6 ps,
+since its session reads the constraints before the parasitics and the port budgets then
+count from another register than in sign-off, which reads +12.3 ps. Read the other way
+round, the session's slack agreed with sign-off but the SS view moved by up to 57.1 ps
+against flat timing and failed the check, so the views are written as before (run T12).
 
 Clocks
 ------
@@ -247,15 +251,15 @@ reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 545.9
-     - 406.6
-     - 329.4
-     - T11, hand-off
+     - 549.2
+     - 409.5
+     - 331.9
+     - T12, hand-off
    * - ``reg_clk`` mean register arrival
-     - 128.2
-     - 93.5
-     - 73.2
-     - T11, hand-off
+     - 123.7
+     - 90.1
+     - 70.3
+     - T12, hand-off
    * - mean tap arrival at the partitions' clock pins
      - 337.6
      - 273.8
@@ -279,7 +283,7 @@ The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat ac
 levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 708.6 ps after
 the pin edge, and the skew is 201.2 ps (runs P6 and T12, flat clock script). The
 partitions' registers arrive at 554.6 to 620.2 ps, the top's at 507.3 to 708.6 ps and the
-counter macros at 562.2 to 687.3 ps. The mean arrival moves by about 216 ps between SS and
+counter macros at 562.2 to 687.3 ps. The mean arrival moves by about 217 ps between SS and
 FF, and each corner's Liberty view carries its own.
 
 Resets
@@ -402,7 +406,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P6 and T11, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P6 and T12, hand-off)
    :header-rows: 1
 
    * - Chain

@@ -127,6 +127,16 @@ On the final databases the utilization (53.82%), channel (4.97 to 10.15 um), SLV
 idle standard-cell power is 7.859 mW against 101.110 mW at full load (7.77%). The scan
 shift simulation passes through all eleven chains on the final netlists.
 
+The hand-off (``make handoff``) was made from this database and the Liberty check passes
+at every corner. The views agree with flat timing within 10.5, 3.5 and 2.4 ps for setup
+and 34.3, 24.9 and 19.2 ps for hold at SS, TT and FF. A try that read the parasitics
+before the constraints in the views' sessions, as the final stage does, brought the SS
+session's own setup figure from -49.6 ps to +17.2 ps, but moved the SS view by up to
+25.6 ps for setup and 57.1 ps for hold against flat timing, and the check failed on
+4,313 port checks. The views are therefore written as in run T11, and the figure of
+-49.6 ps beside the SS view stands, with sign-off's +12.3 ps the one that counts. Why the
+reading order moves the view itself was not found.
+
 .. list-table::
    :header-rows: 1
 
