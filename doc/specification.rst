@@ -649,7 +649,9 @@ did not foresee (Chimbote-A2A clocking, section H-tree). A repeater on the trunk
 the taps to 335.0 ps (run T11), still 55 ps over. The ECO now balances the groups on the
 routed wires. On run T11 the groups lie from 505.7 to 700.1 ps flat against the
 partitions' 551.7 to 617.9 ps. The latest group, ``core_4``, has no delay buffer left,
-and the earliest were not balanced again after the trunk's repeater. The budget stands,
+and the earliest were not balanced again after the trunk's repeater. Run T12, which
+balanced only ``core_6`` after a repeater on its head's net, reads 507.3 to 708.6 ps
+against 554.6 to 620.2 ps. The budget stands,
 and the taps' share is what keeps the insertion over its limit.
 
 Root-level gating spends 35 ps of insertion ahead of the tree, and the idle limit
