@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T12
+TOP_RUN      ?= T13
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -234,8 +234,12 @@ $(TOP_BUILD)/eco4/5_7_eco.odb: $(TOP_BUILD)/eco4/5_6_trunk.odb $(call signature,
 # a partition pin fed by a top register 18 ps of hold margin in place of 5: the
 # partition's timing view leaves out the derate on its internal clock and data
 # paths, which flat timing of run T11 put at 11.8 to 13.0 ps on the register bus.
-$(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES))
-	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb,ECO_BALANCE=0 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18)
+# The groups are balanced first. Without a balance, on the top built in one piece
+# (run T13), the setup repair crashed on its first resize (signal 11 in the global
+# router's callback of swapMaster), and with one it ran through.
+TOP_ECO_FIFTH := ECO_BALANCE=1 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18
+$(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES),$(TOP_ECO_FIFTH))
+	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb,$(TOP_ECO_FIFTH))
 
 # TREE REPEATERS AND LAST ROUND
 # A tree net that the fifth round's extraction still finds over the slew limit gets
@@ -248,8 +252,9 @@ $(TOP_BUILD)/eco6/5_9_tree.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
 	TREE_INPUT=$< TREE_OUTPUT=$@ TREE_SLEW_REPORT=$(TOP_BUILD)/eco5/eco_slew_after.rpt $(TOP_STEP_ENV) $(TOP_OPENROAD) \
 	  flow/top/tree_slew.tcl > $(@:.odb=.log) 2>&1 || { tail -30 $(@:.odb=.log); exit 1; }
 
-$(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES))
-	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18)
+TOP_ECO_SIXTH := ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18
+$(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES),$(TOP_ECO_SIXTH))
+	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,$(TOP_ECO_SIXTH))
 
 top-route: $(TOP_BUILD)/eco6/5_10_eco.odb
 
