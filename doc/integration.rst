@@ -472,9 +472,12 @@ Every miss below stands in the sign-off's list of pending items with its figure.
   201.2 ps against 100 ps at SS with OCV. The taps spread over 3.8 ps against 20 ps (runs
   P6 and T12). The partition's registers spread over 89.1 ps at SS (run P6), more than
   the flat skew limit leaves them.
-* The bench's mutant draw catches 23 of 30 against a bar of 26. Two survivors keep the
-  root gate open, which only a probe inside the design sees; two are out of reach of the
-  port timing; three change what the specification leaves free.
+* The bench's mutant draw caught 23 of 30 in run T12's sign-off. Two later checks, the
+  lone descriptors in step after a core reset and the exact wake-up time of a closed
+  root gate, bring it to 26 of 30 against a bar of 26 in the function checks of the
+  commit that carries these notes. Of the four survivors, one holds the root gate open
+  at its cell and only a probe inside the design sees it, two are out of reach of the
+  port timing, and one changes a bank choice that the bench does not model.
 * The scan shift and four-state simulations have no delays, so lockup and hold timing in scan
   rest on static timing alone.
 * The SPEF of each corner is the one extraction of the final stage, and the SRAM views are

@@ -616,8 +616,9 @@ Where requests meet
        then carried out as a new access.
    * - A record offered while the root clock gate closes
      - ``rxP_ready`` is low from the close request. The offered ``rxP_valid`` wakes
-       the clock, and the record is accepted within 16 cycles when nothing else
-       holds ``rxP_ready`` low.
+       the clock, and ``rxP_ready`` rises 5 cycles after ``rxP_valid`` when nothing
+       else holds it low. A record on a port whose partition gate alone has closed
+       waits 3 cycles.
    * - ``txP_ready`` low during a context command
      - The command waits until the beats are taken.
 

@@ -364,6 +364,12 @@ the command logic have been idle for 16 cycles, never with a ``tx_valid`` high, 
 ``rx_valid`` or ``reg_req`` wakes it. The rules are in Chimbote-A2A clocking, section
 Root clock gate.
 
+The wake-up takes a fixed time. A record offered after the root gate has closed meets
+``rx_ready`` 5 cycles after its ``rx_valid`` rises, since the wake passes the root
+gate's enable register, the pause register and the partition's pin register. A record
+offered to a partition whose own gate has closed while the root gate runs meets
+``rx_ready`` after 3 cycles.
+
 Resets
 ~~~~~~
 
@@ -860,10 +866,22 @@ Offers while a partition's clock runs meet ``rx_ready`` only every second cycle 
 the reservation through the tick two cycles at a time, and no offer of the run lands on
 the point of the tick that gives 18.
 
-Whether the root clock gate closes is not visible at the ports, because the
-partitions' own gates already drop ``rx_ready`` when idle. The bench therefore has
-a probe of the root gate wrapper (``u_root_clock.u_root_gate``), built only by hand
-with ``+define+ROOT_GATE_PROBE``: it checks the gate's enable against Idle and
+A core reset starts every partition's age tick at one phase, and the tick stops only
+while the partition's gate is closed. Partitions that have seen the same records since
+the reset therefore tick in step. At the end of ``test=timeout`` a core reset is followed
+by two rounds in which port 1 runs at full rate for 301 and then 166 cycles, keeping the
+root gate open while the other partitions' gates close. One lone record is then offered
+to each of the other seven ports in one cycle, and their descriptors must leave on one
+phase of the eight-cycle tick. A partition gate that stays open while idle, or a tick
+one cycle off, puts its partition out of step.
+
+Whether the root clock gate closes shows at the ports only in the wake-up time of
+Idle. ``test=idle`` checks both waits exactly, 5 cycles for a record after the root gate
+has closed and 3 cycles for a record on a quiet port beside busy ones. A root gate that
+never closes gives 3 cycles in the first case. A gate held open at its cell, with its
+enable logic and the pause working, gives the same waits as a good one and is seen only
+by a probe of the root gate wrapper (``u_root_clock.u_root_gate``), built only by hand
+with ``+define+ROOT_GATE_PROBE``. The probe checks the gate's enable against Idle and
 Resets (open during the core reset and for the reset pipeline and counter sweep
 after it, whenever a ``tx_valid`` is high or records are in flight, and for 16
 cycles after any activity at the ports; closed once everything has been idle for

@@ -20,7 +20,8 @@ module chimbote_a2a_tb;
   localparam int FIRST_RECORD_LIMIT = 128;  // clk cycles from core reset release to a record
   localparam int REGISTER_RESET_CYCLES = 16;
   localparam int RESET_MINIMUM_CYCLES = 16;  // shortest legal rst_n pulse in clk cycles
-  localparam int WAKE_LIMIT = 16;           // clk cycles for a record that wakes the root gate
+  localparam int ROOT_WAKE_CYCLES = 5;      // wait of a record that wakes the closed root gate
+  localparam int PARTITION_WAKE_CYCLES = 3; // wait of a record that wakes only its partition's gate
   localparam int TIMEOUT_RESET = 256;
   localparam int TIMEOUT_FLOOR = 128;
   localparam int TIMEOUT_SLACK = 64;
@@ -1808,8 +1809,9 @@ module chimbote_a2a_tb;
     offer_record(5, row_record(9));
     wait_offers_taken(100);
     $display("lone record after idle waited %0d cycles for rx_ready", accept_wait[5]);
-    if (accept_wait[5] > WAKE_LIMIT) begin
-      fail($sformatf("lone record after idle waited %0d cycles for rx_ready", accept_wait[5]));
+    if (accept_wait[5] != ROOT_WAKE_CYCLES) begin
+      fail($sformatf("lone record after idle waited %0d cycles for rx_ready, expected %0d", accept_wait[5],
+                     ROOT_WAKE_CYCLES));
     end
     drain(timeout_value + 200);
 
@@ -1833,6 +1835,10 @@ module chimbote_a2a_tb;
       fail("record on a quiet port not accepted within 100 cycles");
     end
     $display("record on a quiet port beside busy ones waited %0d cycles for rx_ready", accept_wait[7]);
+    if (accept_wait[7] != PARTITION_WAKE_CYCLES) begin
+      fail($sformatf("record on a quiet port beside busy ones waited %0d cycles for rx_ready, expected %0d",
+                     accept_wait[7], PARTITION_WAKE_CYCLES));
+    end
     drain(timeout_value + 300);
 
     // state that a lost reset would keep
@@ -2595,6 +2601,59 @@ module chimbote_a2a_tb;
     isolated_watch = '0;
   endtask
 
+  // LONE DESCRIPTORS IN STEP
+  // A core reset starts every partition's age tick at one phase, and the tick stops only while the
+  // partition's clock gate is closed. While the busy port's traffic keeps the root gate open, the
+  // idle partitions' gates close after the same number of cycles, so their ticks stay in step.
+  // Lone descriptors offered to them in one cycle must then leave on one phase of the tick.
+  task automatic lone_in_step(input int busy_port, input int busy_cycles);
+    logic [15:0] beats [PORTS];
+    int left_at [PORTS];
+    int first;
+    int offered;
+
+    // busy port alone
+    pattern[busy_port] = PATTERN_ROW;
+    pattern_row[busy_port] = DESTINATIONS - 1;
+    offer_mode[busy_port] = OFFER_CONTINUOUS;
+    wait_cycles(busy_cycles);
+    offer_mode[busy_port] = OFFER_NONE;
+
+    // one lone record on every other port in one cycle
+    for (int port = 0; port < port_total; port++) begin
+      beats[port] = beats_count[port];
+      left_at[port] = -1;
+      if (port != busy_port) begin
+        offer_record(port, row_record(port + 8 * (busy_cycles % 4)));
+      end
+    end
+    offered = cycle;
+    while (cycle - offered < timeout_value + 300) begin
+      @(posedge clk);
+      for (int port = 0; port < port_total; port++) begin
+        if (port != busy_port && left_at[port] < 0 && beats_count[port] != beats[port]) begin
+          left_at[port] = cycle;
+        end
+      end
+    end
+
+    // one phase for all
+    first = -1;
+    for (int port = 0; port < port_total; port++) begin
+      if (port == busy_port) begin
+        continue;
+      end
+      if (left_at[port] < 0) begin
+        fail($sformatf("lone record of port %0d not sent within %0d cycles", port, timeout_value + 300));
+      end else if (first < 0) begin
+        first = port;
+      end else if ((left_at[port] - left_at[first]) % 8 != 0) begin
+        fail($sformatf("lone descriptors out of step: port %0d left at cycle %0d, port %0d at cycle %0d, with port %0d busy",
+                       first, left_at[first], port, left_at[port], busy_port));
+      end
+    end
+  endtask
+
   task automatic run_timeout();
     int expected_isolated;
     load_tables(TABLE_ROW_RANK);
@@ -2639,6 +2698,12 @@ module chimbote_a2a_tb;
       fail($sformatf("%0d isolated lone descriptors seen, expected %0d", isolated_count, expected_isolated));
     end
     latency_limit_on = 1'b0;
+
+    // lone descriptors in step after a core reset
+    core_reset(RESET_MINIMUM_CYCLES, FALL_MID_CYCLE);
+    wait_cycles(200);
+    lone_in_step(1, 301);
+    lone_in_step(1, 166);
     status_depth = 1;
   endtask
 
