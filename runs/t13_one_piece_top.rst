@@ -91,12 +91,26 @@ its first global route at 21:11.
 Result
 ------
 
-When this record was written, at 22:20, the top was in its first detailed route. Its
-result and the top's sign-off are not in this record.
+The top's first detailed route took 67 minutes (21:31 to 22:38). The first ECO round
+read its extraction at 22:42::
+
+   before the ECO: slow setup: worst -239.8 ps, total -31370.4 ps over 382 endpoints
+   before the ECO: fast hold: worst -4.8 ps, total -8.1 ps over 4 endpoints
+   before the ECO: 1180 slew violators at the loaded corners
+   hold round 2: slow setup: worst -224.3 ps, total -17078.4 ps over 285 endpoints
+   hold round 2: fast hold: worst 5.3 ps, total 0.0 ps over 0 endpoints
+   ECO: 6968 nets touched by the repair, 6282 of them lose their wires
+
+Its first ECO route stopped on ``DRT-1231`` (no access point for
+``u_offset_allocator.row[338]``), and the round went on to its second route of all nets,
+as in the clean rebuild of commit 23eef64. When this record was written, at 23:35, that
+route was running. The fifth round, where the first try crashed, had not been reached.
 
 Not done
 --------
 
 * The net that the global router's callback missed was not found.
-* The top's detailed route, ECO rounds, final stage, sign-off and own checks of this
-  try, which were still running.
+* The top's ECO rounds from the first round's second route on, its final stage, GDS,
+  hand-off, sign-off and own checks in this try. The first round to run the new fifth
+  round on a whole rebuild is therefore still to come, and so are the top's figures
+  with the bench of commit be3d924 at gate level.

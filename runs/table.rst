@@ -234,3 +234,16 @@ placement is the placer's routability estimate, not a global route.
        round 0; no net open
      - 5,424 (sign-off)
      - t12_view_derate_and_slew.rst
+   * - T13
+     - both levels
+     - 205a9b9
+     - clean rebuild by ``make signoff``: partition to GDS and sign-off; top to the first
+       ECO round's second route when recorded
+     - partition +24.8 (sign-off); top -224.3 in the first round before its route
+     - partition 0; top -17,078.4 before the round's route
+     - partition +0.6 at FF (sign-off); top +5.3 at FF before the round's route
+     - top global route 0 on every layer
+     - partition 0 (sign-off); top first detailed route 0, first ECO route stopped on
+       DRT-1231
+     - partition 5,299 (sign-off)
+     - t13_one_piece_top.rst
