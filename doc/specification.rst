@@ -875,7 +875,7 @@ to each of the other seven ports in one cycle, and their descriptors must leave 
 phase of the eight-cycle tick. A partition gate that stays open while idle, or a tick
 one cycle off, puts its partition out of step.
 
-Whether the root clock gate closes shows at the ports only in the wake-up time of
+Whether the root clock gate closes shows at the ports only in the wake-up times given under
 Idle. ``test=idle`` checks both waits exactly, 5 cycles for a record after the root gate
 has closed and 3 cycles for a record on a quiet port beside busy ones. A root gate that
 never closes gives 3 cycles in the first case. A gate held open at its cell, with its
