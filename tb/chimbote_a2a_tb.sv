@@ -1774,6 +1774,72 @@ module chimbote_a2a_tb;
     drain(timeout_value + 300);
   endtask
 
+  // Two ranks whose merge order alternates from token to token. After the first token each rank
+  // finds its most reserved region in its own bank, so they never compete, and eight tokens leave
+  // as two full beats well before TIMEOUT. A choice that ignores the preference splits them.
+  localparam int APART_ROW = 61;
+  localparam int APART_TOKENS = 8;
+
+  function automatic logic [63:0] apart_record(input bit second_first);
+    logic [63:0] experts;
+    experts[7:0] = {6'(APART_ROW), 1'b0, second_first};
+    experts[15:8] = {6'(APART_ROW), 1'b0, !second_first};
+    for (int i = 2; i < 8; i++) begin
+      experts[8*i +: 8] = {6'(APART_ROW), 2'($urandom_range(3))};
+    end
+    return experts;
+  endfunction
+
+  task automatic preferred_banks_apart();
+    int first_rank;
+    int second_rank;
+    logic [27:0] row;
+    logic [15:0] beats_before [PORTS];
+    logic [15:0] descriptors_before [PORTS];
+    int beats;
+    int descriptors;
+    int opened;
+    first_rank = $urandom_range(DESTINATIONS - 1);
+    second_rank = (first_rank + 1 + $urandom_range(DESTINATIONS - 2)) % DESTINATIONS;
+    row = {entry(1, second_rank), entry(1, first_rank), entry(1, second_rank), entry(1, first_rank)};
+    register_write(ADDRESS_BROADCAST + 16'(APART_ROW), {4'd0, row});
+    for (int port = 0; port < port_total; port++) begin
+      table_rows[port][APART_ROW] = row;
+      beats_before[port] = beats_count[port];
+      descriptors_before[port] = descriptors_count[port];
+    end
+    set_ready(READY_HIGH);
+
+    // merge order alternating
+    opened = cycle;
+    for (int token = 0; token < APART_TOKENS; token++) begin
+      for (int port = 0; port < port_total; port++) begin
+        offer_record(port, apart_record(token % 2 == 1));
+      end
+      wait_offers_taken(100);
+    end
+
+    // both regions sent by count
+    while (outstanding != 0 && cycle - opened < timeout_value) begin
+      @(posedge clk);
+    end
+    if (outstanding != 0) begin
+      fail($sformatf("%0d records to dests %0d and %0d still outstanding %0d cycles after the first offer, where each rank keeps the bank it took first and both regions leave full by count",
+                     outstanding, first_rank, second_rank, timeout_value));
+    end
+    drain(timeout_value + 300);
+
+    // two full beats per port
+    for (int port = 0; port < port_total; port++) begin
+      beats = int'(beats_count[port] - beats_before[port]);
+      descriptors = int'(descriptors_count[port] - descriptors_before[port]);
+      if (beats != 2 || descriptors != 2 * APART_TOKENS) begin
+        fail($sformatf("port %0d sent %0d descriptors to dests %0d and %0d in %0d beats, expected two beats of eight since neither rank may leave its preferred bank",
+                       port, descriptors, first_rank, second_rank, beats));
+      end
+    end
+  endtask
+
   task automatic run_four_destinations();
     // four distinct ranks, one per table entry
     four_ranks[0] = $urandom_range(DESTINATIONS - 1);
@@ -1785,6 +1851,7 @@ module chimbote_a2a_tb;
     measure_throughput(400, 2000, "four_destinations_tokens_per_cycle");
     drain(2000);
     bank_three_rounds();
+    preferred_banks_apart();
     status_depth = 0;
   endtask
 
