@@ -477,7 +477,8 @@ Every miss below stands in the sign-off's list of pending items with its figure.
   root gate, bring it to 26 of 30 against a bar of 26 in the function checks of the
   commit that carries these notes. Of the four survivors, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
-  port timing, and one changes a bank choice that the bench does not model.
+  port timing, and one changes only the bank choice for ranks that compete, which the
+  specification leaves to the RTL.
 * The scan shift and four-state simulations have no delays, so lockup and hold timing in scan
   rest on static timing alone.
 * The SPEF of each corner is the one extraction of the final stage, and the SRAM views are
