@@ -9,9 +9,12 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The block is not signed off. The figures below come from the present databases, the
-partition of run P6 and the top of run T12, and each names its run. Figures marked
-*hand-off* were taken by the hand-off sessions from those same databases. Section Open
+The block is not signed off. The figures below come from the partition of run P6 and
+the top of run T12, and each names its run. Figures marked *hand-off* were taken by the
+hand-off sessions from those databases. Run T13 has since rebuilt both levels in one
+piece with ``make``. Its partition is run P6's exactly, and its top is a new layout whose
+hand-off views come from ``make handoff``. The tables below that name run T12 have not
+yet been made again from run T13. Section Open
 items lists what still misses. The views are made by ``make handoff`` and listed with
 their checksums in the hand-off's manifest.
 
@@ -456,13 +459,18 @@ timing script). The top's own sign-off meets hold in ``shift`` at every corner (
 Open items
 ----------
 
-Every miss below stands in the sign-off's list of pending items with its figure.
+Every miss below but the top's setup stands in the sign-off's list of pending items with its
+figure.
 
-* The top's sign-off run is run T12's, and its verdict is ``SIGNOFF OPEN`` with the
-  mutant draw the only open item. Setup, hold, slew and the port registers' clock meet
-  their limits at SS, TT and FF in both modes, DRC and LVS are clean and the static drop
-  is 1.56% on VDD and 1.30% on VSS against 2.0%. The worst slew pin reads 318.9 ps at SS
-  against 320 ps.
+* The top's sign-off run is run T13's, and its verdict is
+  ``SIGNOFF FAIL``, with 27 checks passed and the slack check failed. Setup misses
+  by 14.6 ps at SS on the ``tx*_ready`` inputs of five partitions, because the flow picks
+  the port budgets' reference register with both corners loaded and the sign-off run with
+  one. Hold, slew and the port registers' clock meet their limits, DRC and LVS are clean
+  and the static drop is 1.56% on VDD and 1.30% on VSS against 2.0%. The worst slew pin
+  reads 318.9 ps at FF against 320 ps. Run T12's sign-off had met setup by 12.3 ps,
+  with the mutant draw its only open item. The setup miss has had one attempt and has a
+  known fix, so it is not in the pending list.
 * Flat timing with the partition's netlist passes, with hold +2.4 ps at FF (runs P6 and
   T12). The partition's timing view carries its internal delays without the 5% derate,
   so a crossing into a partition reads hold about 12 ps better at the top than flat. The

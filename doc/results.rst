@@ -21,11 +21,12 @@ so those paths are estimates.
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
      - setup +24.8 ps, hold +0.6 ps at FF
-     - P6, sign-off (SIGNOFF PASS)
+     - P6 and T13, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - met at every corner in both modes (setup +12.3 ps at SS, hold +5.1 ps at FF)
-     - T12, sign-off
+     - setup -14.6 ps at SS on the ``tx*_ready`` inputs (8 endpoints), met at TT and FF
+       and in ``shift``; hold met at every corner in both modes (+5.5 ps at FF)
+     - T13, sign-off (SIGNOFF FAIL)
    * - Flat setup and hold across both levels
      - as above
      - setup +10.7 ps at SS, hold +21.5 ps at SS and +2.4 ps at FF in both modes
@@ -33,19 +34,19 @@ so those paths are estimates.
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
-     - P6, utilization script
+     - P6 and T13, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T12, channel script
+     - T13, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 7.97%, top 18.20%, flat 9.06%
-     - P6, T12, SLVT script
+     - partition 7.97%, top 18.08%, flat 9.05%
+     - T13, SLVT script
    * - Hold buffers
      - under 8% of cell area
-     - partition 5.05%, top 5.78%, flat 5.14%
-     - P6, T12, hold-buffer script
+     - partition 5.05%, top 6.09%, flat 5.17%
+     - T13, hold-buffer script
    * - Clock insertion
      - at most 595 ps
      - 708.6 ps flat at SS with OCV, latest at ``u_offset_allocator.row[430]``
@@ -58,25 +59,25 @@ so those paths are estimates.
      - T12 and P6, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
-     - 3.5 ps at SS, 3.3 ps at TT and 3.6 ps at FF in the routed top's table, mean
-       337.6 ps at SS; 3.8 ps flat at SS with OCV
-     - T12, tap table and clock script
+     - 14.2 ps at SS, 13.3 ps at TT and 12.8 ps at FF in the routed top's table, mean
+       343.4 ps at SS; 3.8 ps flat at SS with OCV in runs P6 and T12
+     - T13, tap table; T12, clock script
    * - Port registers' clock skew
      - at most 58.8 ps
-     - partition 33.8 ps at SS; top 22.1 ps at SS, 22.3 ps at TT and 39.3 ps at FF
-     - P6, T12, sign-off
+     - partition 33.8 ps; top 32.6 ps
+     - T13, sign-off
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.77% (7.859 mW idle, 101.110 mW full load, flat at SS, macros left out)
-     - P6, T12, idle power script
+     - 7.77% (7.856 mW idle, 101.140 mW full load, flat at SS, macros left out)
+     - T13, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
      - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
-     - P6, sign-off; T12, sign-off
+     - T13, sign-off
    * - Slew
      - 320 ps
-     - met at both levels; the top's worst pin 318.9 ps at SS
-     - P6, T12, sign-off
+     - met at both levels; the top's worst pin 318.9 ps at FF
+     - T13, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

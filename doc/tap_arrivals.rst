@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T12 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
+Run T13 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
 
 .. list-table::
    :header-rows: 1
@@ -14,53 +14,53 @@ Run T12 made this table from the routed top, with parasitics extracted by OpenRC
      - SS arrival less its mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 337.9
-     - 274.4
-     - 242.1
-     - +0.3
+     - 336.4
+     - 273.4
+     - 241.6
+     - -7.0
    * - ``clock_tap_1``
      - u_partition_1
-     - 339.0
-     - 275.1
-     - 242.8
-     - +1.4
+     - 345.3
+     - 281.2
+     - 249.0
+     - +1.8
    * - ``clock_tap_2``
      - u_partition_2
-     - 339.5
-     - 275.1
-     - 242.6
-     - +1.9
+     - 347.6
+     - 283.2
+     - 250.8
+     - +4.2
    * - ``clock_tap_3``
      - u_partition_3
-     - 338.9
-     - 275.3
-     - 243.1
-     - +1.3
+     - 349.2
+     - 285.2
+     - 252.9
+     - +5.7
    * - ``clock_tap_4``
      - u_partition_4
-     - 336.2
-     - 272.7
-     - 240.5
-     - -1.4
+     - 335.0
+     - 271.9
+     - 240.1
+     - -8.5
    * - ``clock_tap_5``
      - u_partition_5
-     - 336.0
-     - 272.3
-     - 240.0
-     - -1.7
+     - 341.1
+     - 277.4
+     - 245.2
+     - -2.4
    * - ``clock_tap_6``
      - u_partition_6
-     - 336.1
-     - 272.0
-     - 239.5
-     - -1.5
+     - 345.5
+     - 281.2
+     - 248.8
+     - +2.0
    * - ``clock_tap_7``
      - u_partition_7
-     - 337.3
-     - 273.7
-     - 241.5
-     - -0.3
+     - 347.5
+     - 283.5
+     - 251.2
+     - +4.0
 
-At SS the taps arrive at 337.6 ps on average and lie within 3.5 ps of each other.
-At TT the taps arrive at 273.8 ps on average and lie within 3.3 ps of each other.
-At FF the taps arrive at 241.5 ps on average and lie within 3.6 ps of each other.
+At SS the taps arrive at 343.4 ps on average and lie within 14.2 ps of each other.
+At TT the taps arrive at 279.6 ps on average and lie within 13.3 ps of each other.
+At FF the taps arrive at 247.5 ps on average and lie within 12.8 ps of each other.

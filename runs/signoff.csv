@@ -3,32 +3,32 @@ chimbote_a2a,bench_cycles,8327
 chimbote_a2a,bench_four_destinations_tokens_per_cycle,4
 chimbote_a2a,bench_single_destination_tokens_per_cycle,4
 chimbote_a2a,bench_sustained_tokens_per_cycle,4
-chimbote_a2a,cell_area_um2,5424.28
+chimbote_a2a,cell_area_um2,5427.4
 chimbote_a2a,core_area_um2,158412
 chimbote_a2a,die_area_um2,162099
 chimbote_a2a,excepted_endpoints,360
 chimbote_a2a,exceptions,32
-chimbote_a2a,hold_slack_ns,0.005119
+chimbote_a2a,hold_slack_ns,0.005545
 chimbote_a2a,max_delays_ns,1.176
 chimbote_a2a,period_ns,1.176
-chimbote_a2a,power_mw,303.282
-chimbote_a2a,setup_slack_ns,0.012262
+chimbote_a2a,power_mw,303.308
+chimbote_a2a,setup_slack_ns,-0.014639
 chimbote_a2a,synth_cells,26144
 chimbote_a2a,timed_endpoints,38800
-chimbote_a2a,wire_length_um,968353
+chimbote_a2a,wire_length_um,963910
 dispatch_partition,bench_cycles,8327
 dispatch_partition,bench_four_destinations_tokens_per_cycle,4
 dispatch_partition,bench_single_destination_tokens_per_cycle,4
 dispatch_partition,bench_sustained_tokens_per_cycle,4
-dispatch_partition,cell_area_um2,5299.29
+dispatch_partition,cell_area_um2,5299.31
 dispatch_partition,core_area_um2,12717.5
 dispatch_partition,die_area_um2,12965.6
 dispatch_partition,excepted_endpoints,0
 dispatch_partition,exceptions,4
-dispatch_partition,hold_slack_ns,0.007138
+dispatch_partition,hold_slack_ns,0.000628
 dispatch_partition,period_ns,1.176
-dispatch_partition,power_mw,31.0899
-dispatch_partition,setup_slack_ns,0.024723
+dispatch_partition,power_mw,31.0809
+dispatch_partition,setup_slack_ns,0.024809
 dispatch_partition,synth_cells,36133
 dispatch_partition,timed_endpoints,23934
-dispatch_partition,wire_length_um,267654
+dispatch_partition,wire_length_um,266666

@@ -88,29 +88,138 @@ figures exactly::
 The top's synthesis ended at 20:26, its placement at 20:44, its clock tree at 20:53 and
 its first global route at 21:11.
 
+Third try
+---------
+
+The second try stopped with the session that ran it, in the first ECO round's second
+route, and the machine was replaced again. The third try is again a clean rebuild.
+``make signoff`` ran from a fresh clone of commit af0ffff at 00:01, with an empty
+``build/``. Its flow is that of commit 205a9b9. Commit 12a45d3, which adds one check to
+the testbench, was pulled into the clone before the partition's sign-off started, so both
+sign-off runs read that bench.
+
+This machine ran the flow about twice as fast as the last one, with nothing else beside
+it for the first hour. The partition reached its GDS in 60 minutes (detailed route 22,
+ECO stage 26), and its sign-off again says ``SIGNOFF PASS`` with run P6's figures
+exactly::
+
+   setup_slack_ns=0.024809 hold_slack_ns=0.000628 cell_area_um2=5299.3 power_mw=31.081
+   SIGNOFF PASS dispatch_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's stages repeated those of the second try, at these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second try
+     - Third try
+   * - partition views to synthesis
+     - 20:21 to 20:26
+     - 01:01 to 01:03
+   * - placement done
+     - 20:44
+     - 01:11
+   * - clock tree done
+     - 20:53
+     - 01:13
+   * - global route done
+     - 21:31
+     - 01:33
+   * - first detailed route
+     - 67 minutes
+     - 25 minutes (0 violations)
+
+The first ECO round read the same figures as in the second try (slow setup -239.8 ps
+over 382 endpoints before it). Its route stopped twice on ``DRT-1231``, at
+``u_offset_allocator.row[338]`` and then at ``u_offset_allocator.prefix[345]``, and passed on its third
+attempt with the wires around both pins cleared. The three attempts took 43 minutes.
+Later rounds took about 17 minutes each.
+
 Result
 ------
 
-The top's first detailed route took 67 minutes (21:31 to 22:38). The first ECO round
-read its extraction at 22:42::
+Every round ran to its end, the fifth among them. Its balance resized two cells and its
+setup repair then found five endpoints, resized them and routed 60 nets again without a
+crash. The rounds' own extraction after each route read:
 
-   before the ECO: slow setup: worst -239.8 ps, total -31370.4 ps over 382 endpoints
-   before the ECO: fast hold: worst -4.8 ps, total -8.1 ps over 4 endpoints
-   before the ECO: 1180 slew violators at the loaded corners
-   hold round 2: slow setup: worst -224.3 ps, total -17078.4 ps over 285 endpoints
-   hold round 2: fast hold: worst 5.3 ps, total 0.0 ps over 0 endpoints
-   ECO: 6968 nets touched by the repair, 6282 of them lose their wires
+.. list-table::
+   :header-rows: 1
 
-Its first ECO route stopped on ``DRT-1231`` (no access point for
-``u_offset_allocator.row[338]``), and the round went on to its second route of all nets,
-as in the clean rebuild of commit 23eef64. When this record was written, at 23:35, that
-route was running. The fifth round, where the first try crashed, had not been reached.
+   * - Round
+     - Done at
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew violators
+   * - first (after the first detailed route)
+     - 02:46
+     - -92.0
+     - -23.1
+     - 179
+   * - second
+     - 03:03
+     - -102.2
+     - +2.9
+     - 87
+   * - third
+     - 03:20
+     - -15.0
+     - -14.6
+     - 29
+   * - trunk stage and fourth
+     - 03:48
+     - -0.3
+     - -12.6
+     - 22
+   * - fifth, balanced first
+     - 04:04
+     - -3.9
+     - +4.6
+     - 1
+   * - tree stage and sixth
+     - 04:32
+     - +5.9
+     - +5.5
+     - 0
+
+The final stage, GDS and hand-off followed at 04:40. The top's sign-off, beside scan
+shift, the four-state check and the target scripts, says
+``SIGNOFF FAIL``, with 27 checks passed and the slack check failed::
+
+   FAIL  slack        41 of 42 items passed, 167 s
+         fail setup/func/SS: -0.014639 ns (at least 0), tx4_ready to u_partition_4/tx_ready; 8 of 17166 endpoints miss, by 0.05398 ns in all
+
+The five worst are the ``tx*_ready`` inputs of ports 4, 0, 5, 1 and 6 (-14.6, -13.0,
+-9.7, -5.5 and -5.1 ps). The sixth round's own timing had the same path at +5.9 ps.
+Both reports require the data at the partition pin at 1340.1 ps, and the arrival differs
+by 20.6 ps (1334.1 ps against 1354.7 ps), all of it in the clock that launches the input
+budget. The SDC gives ``tx*_ready`` 590 ps from ``at_mean_arrival core_clk``, the register
+nearest the mean arrival at every corner loaded. The ECO's sessions load the slow and
+fast corners together and take ``g_station_b[0].u_spine_station/data_out[105]``, which
+arrives at 610.6 ps at SS. The sign-off run loads one corner at a time and at SS takes
+``u_offset_allocator.base[437]``, which arrives at 631.2 ps. The budget therefore ends
+20.6 ps later in the sign-off run, and every port path timed from the mean moves by as
+much. Only the ``tx*_ready`` paths, which carry the partition pin's hold buffers, had
+less margin than that.
+
+The fix belongs in the flow. Its repair sessions should time the port budgets from the
+register that a slow-corner session picks, and check hold from the one a fast-corner
+session picks, or keep 21 ps of setup margin on the paths that the mean times. A seventh
+round on the routed database with that change then has five paths to mend.
+
+The rest of the top's sign-off passes: hold +5.5 ps at FF, worst slew 318.9 ps at FF,
+DRC and LVS clean, static drop 1.56% on VDD and 1.30% on VSS, and 26 of 30 mutants
+caught (control 19 of 20), with the bench of commit 12a45d3 at gate level too. Scan
+shift, the four-state check and the target scripts pass. The top's sign-off ended at
+05:27, 5 hours 26 minutes after ``make signoff`` started. The partition's release run
+(``--release``) on the same databases says ``SIGNOFF PASS`` with 29 checks passed,
+lock and record among them.
 
 Not done
 --------
 
-* The net that the global router's callback missed was not found.
-* The top's ECO rounds from the first round's second route on, its final stage, GDS,
-  hand-off, sign-off and own checks in this try. The first round to run the new fifth
-  round on a whole rebuild is therefore still to come, and so are the top's figures
-  with the bench of commit be3d924 at gate level.
+* The net that the global router's callback missed in the first try was not found.
+* No seventh round was run, so the top's setup miss on the ``tx*_ready`` paths stands.
+* Flat timing and the flat clock targets of run T13 had not finished when this record was
+  written, and the hold table between neighbours, the Liberty check and the top's release
+  run were not run on its databases.

@@ -237,13 +237,13 @@ placement is the placer's routability estimate, not a global route.
    * - T13
      - both levels
      - 205a9b9
-     - clean rebuild by ``make signoff``: partition to GDS and sign-off; top to the first
-       ECO round's second route when recorded
-     - partition +24.8 (sign-off); top -224.3 in the first round before its route
-     - partition 0; top -17,078.4 before the round's route
-     - partition +0.6 at FF (sign-off); top +5.3 at FF before the round's route
+     - clean rebuild by ``make signoff`` from commit af0ffff: both levels to GDS, hand-off,
+       sign-off and own checks
+     - partition +24.8; top -14.6 on the ``tx*_ready`` inputs (sign-off), +5.9 by the
+       flow's last round
+     - partition 0; top -54.0 over 8 endpoints (sign-off)
+     - partition +0.6 at FF; top +5.5 at FF (sign-off)
      - top global route 0 on every layer
-     - partition 0 (sign-off); top first detailed route 0, first ECO route stopped on
-       DRT-1231
-     - partition 5,299 (sign-off)
+     - 0 at both levels (sign-off)
+     - partition 5,299; top 5,427 (sign-off)
      - t13_one_piece_top.rst
