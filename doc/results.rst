@@ -29,8 +29,8 @@ so those paths are estimates.
      - T13, sign-off (SIGNOFF FAIL)
    * - Flat setup and hold across both levels
      - as above
-     - setup +10.7 ps at SS, hold +21.5 ps at SS and +2.4 ps at FF in both modes
-     - T12 and P6, flat timing script
+     - setup +4.4 ps at SS, hold +8.9 ps at SS and +2.4 ps at FF in both modes
+     - T13, flat timing script
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
@@ -49,14 +49,13 @@ so those paths are estimates.
      - T13, hold-buffer script
    * - Clock insertion
      - at most 595 ps
-     - 708.6 ps flat at SS with OCV, latest at ``u_offset_allocator.row[430]``
-     - T12 and P6, clock script
+     - 675.6 ps flat at SS with OCV, latest at ``u_offset_allocator.row[427]``
+     - T13, clock script
    * - Clock skew
      - at most 100 ps
-     - 201.2 ps flat at SS with OCV (top registers 507.3 to 708.6 ps, partition
-       registers 554.6 to 620.2 ps, counter macros 562.2 to 687.3 ps); the partition's
-       own registers 89.1 ps at SS with OCV in its slow view
-     - T12 and P6, clock script; P6, partition view
+     - 122.0 ps flat at SS with OCV; the partition's own registers 89.1 ps at SS with
+       OCV in its slow view
+     - T13, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
      - 14.2 ps at SS, 13.3 ps at TT and 12.8 ps at FF in the routed top's table, mean

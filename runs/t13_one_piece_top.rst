@@ -215,11 +215,15 @@ shift, the four-state check and the target scripts pass. The top's sign-off ende
 (``--release``) on the same databases says ``SIGNOFF PASS`` with 29 checks passed,
 lock and record among them.
 
+Flat timing then passed (setup +4.4 ps at SS on the same ``tx4_ready`` path, hold +8.9 ps
+at SS and +2.4 ps at FF in both modes), and the flat clock targets failed with an
+insertion of 675.6 ps against 595 ps and a skew of 122.0 ps against 100 ps, the taps
+within 14.9 ps. ``make signoff`` ended at 05:49, after 5 hours 48 minutes.
+
 Not done
 --------
 
 * The net that the global router's callback missed in the first try was not found.
 * No seventh round was run, so the top's setup miss on the ``tx*_ready`` paths stands.
-* Flat timing and the flat clock targets of run T13 had not finished when this record was
-  written, and the hold table between neighbours, the Liberty check and the top's release
-  run were not run on its databases.
+* The hold table between neighbours, the Liberty check and the top's release run were
+  not run on run T13's databases.
