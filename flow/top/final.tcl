@@ -1,7 +1,7 @@
 source flow/top/common.tcl
 source flow/top/libraries.tcl
 source flow/top/clock_figures.tcl
-read_db build/top/eco6/5_10_eco.odb
+read_db build/top/eco7/5_11_eco.odb
 read_top_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T13
+TOP_RUN      ?= T14
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -180,7 +180,8 @@ define top_eco_round
 	  || { tail -30 $(1)/$(2)_eco_extract.log; exit 1; }
 	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_balance.tcl > $(1)/$(2)_eco_balance.log 2>&1 \
 	  || { tail -30 $(1)/$(2)_eco_balance.log; exit 1; }
-	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco.tcl > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; }
+	$(if $(5),$(call top_port_trim,$(1),$(2),$(3),$(4)),$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco.tcl \
+	  > $(1)/$(2)_eco.log 2>&1 || { tail -30 $(1)/$(2)_eco.log; exit 1; })
 	# Only the changed nets are routed first. Where a kept wire leaves a pin without
 	# an access point (DRT-1231), the wires around that pin are cleared and the route
 	# runs again; after three such pins, every net outside the tree is routed again.
@@ -256,10 +257,28 @@ TOP_ECO_SIXTH := ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN
 $(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES),$(TOP_ECO_SIXTH))
 	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,$(TOP_ECO_SIXTH))
 
-top-route: $(TOP_BUILD)/eco6/5_10_eco.odb
+# PORT-PATH TRIM
+# The seventh round repairs only the port paths, against the budgets that
+# sign-off reads one corner at a time (see port_budgets.tcl). The reference
+# registers come from a slow and a fast session, and the trim swaps hold and
+# buffer cells on the paths under the setup target.
+define top_port_trim
+for corner in slow fast; do \
+	  REFERENCE_CORNER=$$corner $(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/port_references.tcl \
+	    > $(1)/$(2)_port_reference_$$corner.log 2>&1 || { tail -30 $(1)/$(2)_port_reference_$$corner.log; exit 1; }; \
+	done
+	$(call top_eco_env,$(1),$(2),$(3),$(4)) $(TOP_OPENROAD) flow/top/eco_ports.tcl > $(1)/$(2)_eco.log 2>&1 \
+	  || { tail -30 $(1)/$(2)_eco.log; exit 1; }
+endef
+
+TOP_PORT_FILES := flow/top/eco_ports.tcl flow/top/port_references.tcl flow/top/port_budgets.tcl $(TOP_ECO_FILES)
+$(TOP_BUILD)/eco7/5_11_eco.odb: $(TOP_BUILD)/eco6/5_10_eco.odb $(call signature,top_port_trim,$(TOP_PORT_FILES))
+	$(call top_eco_round,$(TOP_BUILD)/eco7,5_11,$(TOP_BUILD)/eco6/5_10_eco.odb,ECO_BALANCE=0,port)
+
+top-route: $(TOP_BUILD)/eco7/5_11_eco.odb
 
 # FINAL DATABASE, VIEWS AND PICTURE
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco6/5_10_eco.odb \
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/eco7/5_11_eco.odb \
   $(call signature,top_final,flow/top/final.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \
   $(TOP_SDC))
 	$(call top_step,final)
