@@ -9,13 +9,10 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The block is not signed off. The figures below come from the partition of run P6 and
-the top of run T12, and each names its run. Figures marked *hand-off* were taken by the
-hand-off sessions from those databases. Run T13 has since rebuilt both levels in one
-piece with ``make``. Its partition is run P6's exactly, and its top is a new layout whose
-hand-off views come from ``make handoff``. The tables below that name run T12 have not
-yet been made again from run T13. Section Open
-items lists what still misses. The views are made by ``make handoff`` and listed with
+The figures below come from the partition of run P6 and the top of run T14, and each
+names its run. Run T14 is run T13's top, which ``make`` rebuilt in one piece, with one
+more ECO round on its port paths. Figures marked *hand-off* were taken by the hand-off
+sessions from those databases. Section Open items lists what still misses. The views are made by ``make handoff`` and listed with
 their checksums in the hand-off's manifest.
 
 Views
@@ -61,12 +58,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T12). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T14). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T12)
+.. list-table:: Pins by edge (run T14)
    :header-rows: 1
 
    * - Edge
@@ -97,23 +94,23 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T12)
+.. list-table:: Port columns on the north and south edges (x in um, run T14)
    :header-rows: 1
 
    * - Ports
      - Ingress (``valid``, ``ready``, ``data``)
      - Egress (``ready``, ``valid``, ``count``, ``dest``, ``context``, ``data``)
    * - 0 and 4
-     - 23.0 to 71.9
+     - 22.7 to 72.0
      - 72.3 to 138.2
    * - 1 and 5
-     - 166.9 to 215.8
+     - 166.5 to 215.8
      - 216.2 to 282.1
    * - 2 and 6
-     - 311.1 to 360.1
+     - 310.8 to 360.1
      - 360.5 to 426.3
    * - 3 and 7
-     - 455.4 to 504.3
+     - 455.1 to 504.4
      - 504.8 to 570.6
 
 The clock pin ``clk`` is at y = 140.9 um and ``reg_clk`` at y = 140.5 um on the west edge.
@@ -169,13 +166,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T12,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T14,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T12, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T14, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -184,56 +181,59 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,249.6
-     - 1,172.1
-     - 310.5
-     - 277.6
+     - 1,272.4
+     - 1,183.5
+     - 351.2
+     - 265.8
    * - ``rxP_data``
-     - 1,380.9
-     - 1,405.0
-     - 335.3
-     - 279.9
+     - 1,340.4
+     - 1,392.1
+     - 309.5
+     - 268.0
    * - ``txP_ready``
-     - 1,247.0
-     - 1,304.4
-     - 324.8
-     - 277.6
+     - 1,276.2
+     - 1,313.9
+     - 334.4
+     - 287.5
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 9,733.0
-     - 9,853.1
+     - 9,728.8
+     - 9,852.2
      - none
      - none
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T12, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T14, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 749.6 to 753.0
-     - 479.8 to 483.2
+     - 748.7 to 762.6
+     - 480.5 to 493.1
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 702.5 to 842.2
-     - 459.4 to 523.9
+     - 701.9 to 850.3
+     - 460.1 to 533.2
    * - ``reg_ack``, ``reg_rdata``
-     - 377.0 to 523.3
-     - 194.1 to 257.5
+     - 392.0 to 511.0
+     - 202.4 to 252.5
 
-Because the block's registers are clocked 332 to 549 ps after the pin edge on average
-(section Clocks), the ``clk`` inputs must stay stable for up to 335 ps after it. The views
-agree with the flat timing within 10.5 ps for setup at SS, 3.5 ps at TT and 2.4 ps at FF,
-and within 34.3 ps for hold at SS, 24.9 ps at TT and 19.2 ps at FF (run T12). The check allows
+Because the block's registers are clocked 346 to 572 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 352 ps after it. The register
+port's inputs have no hold requirement, since they may change up to 2 ps (FF) to 17 ps (SS)
+before the edge. The views agree with the flat timing within 6.1 ps for setup at SS, 3.4 ps
+at TT and 2.4 ps at FF, and within 34.5 ps for hold at SS, 25.1 ps at TT and 19.5 ps at FF
+(run T14). The check allows
 15 ps, and 5% more of the figure for hold. A view of the wrong corner fails it: the fast
 view timed against the flat SS netlist differs on 5,067 port checks, worst by 320.4 ps on
 ``tx6_valid`` setup (run T11).
 A view keeps one delay per arc, taken from the late timing, so its clock to output in a hold
 check is up to about 4% later than the flat early timing. The views hold nominal delays and
-no OCV derate, which the switch's own constraints must add. The figures file beside the SS view reads setup at -49.6 ps,
-since its session reads the constraints before the parasitics and the port budgets then
-count from another register than in sign-off, which reads +12.3 ps. Read the other way
-round, the session's slack agreed with sign-off but the SS view moved by up to 57.1 ps
-against flat timing and failed the check, so the views are written as before (run T12).
+no OCV derate, which the switch's own constraints must add. The figures file beside the SS
+view reads setup at +9.4 ps where sign-off reads +6.9 ps (run T14), since its session reads
+the constraints before the parasitics and the port budgets then count from another register.
+Read the other way round in run T12, the session's slack agreed with sign-off but the SS
+view moved by up to 57.1 ps against flat timing and failed the check, so the views are
+written as before.
 
 Clocks
 ------
@@ -254,25 +254,25 @@ reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 549.2
-     - 409.5
-     - 331.9
-     - T12, hand-off
+     - 571.9
+     - 426.7
+     - 346.1
+     - T14, hand-off
    * - ``reg_clk`` mean register arrival
-     - 123.7
-     - 90.1
-     - 70.3
-     - T12, hand-off
+     - 121.7
+     - 88.5
+     - 69.0
+     - T14, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 337.6
-     - 273.8
-     - 241.5
-     - T12, tap table
+     - 343.4
+     - 279.6
+     - 247.5
+     - T14, tap table
    * - spread of the eight taps
-     - 3.5
-     - 3.3
-     - 3.6
-     - T12, tap table
+     - 14.2
+     - 13.3
+     - 12.8
+     - T14, tap table
    * - partition's mean register arrival below its clock pin
      - 206.5
      - 165.0
@@ -283,10 +283,10 @@ The hand-off figures start from an ideal edge at the pin, as the Liberty views d
 stage's start from the BUFx4 that the SDC puts on every input, clock pins included.
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
-levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 708.6 ps after
-the pin edge, and the skew is 201.2 ps (runs P6 and T12, flat clock script). The
-partitions' registers arrive at 554.6 to 620.2 ps, the top's at 507.3 to 708.6 ps and the
-counter macros at 562.2 to 687.3 ps. The mean arrival moves by about 217 ps between SS and
+levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 675.6 ps after
+the pin edge, and the skew is 122.0 ps (runs P6 and T14, flat clock script). The
+partitions' registers arrive at 553.6 to 630.3 ps, the top's at 602.4 to 675.6 ps and the
+counter macros at 561.2 to 652.9 ps. The mean arrival moves by about 226 ps between SS and
 FF, and each corner's Liberty view carries its own.
 
 Resets
@@ -364,11 +364,11 @@ Power
      - Value
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
-     - 101.110 mW
-     - P6 and T12, idle power script
+     - 101.140 mW
+     - P6 and T14, idle power script
    * - standard-cell power idle, root gate closed
-     - 7.859 mW, 7.77% of full load against at most 15%
-     - P6 and T12, idle power script
+     - 7.857 mW, 7.77% of full load against at most 15%
+     - P6 and T14, idle power script
    * - one partition on the workload, SS, macros by Liberty only
      - 31.08 mW
      - P6, sign-off
@@ -380,7 +380,7 @@ Power
      - specification, section Budgets
    * - static IR drop, top
      - 1.56% on VDD, 1.30% on VSS, against 2.0%
-     - T12, sign-off
+     - T14, sign-off
    * - static IR drop, partition
      - 0.370% on VDD, 0.356% on VSS, against 0.5%
      - P6, sign-off
@@ -390,12 +390,12 @@ rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only
 2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
 three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
 VSS feed points, which the hand-off lists as the bump points the grid was judged with
-(``chimbote_a2a_power_sources.toml``, run T12). The LEF abstract gives the M9 straps as the
+(``chimbote_a2a_power_sources.toml``, run T14). The LEF abstract gives the M9 straps as the
 supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
 that feeds the straps at those points.
 
 The worst drop on VDD is 10.9 mV (1.56%) at the counter macro
-``u_offset_allocator.u_counter_ram_1`` in the spine (run T12, sign-off).
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T14, sign-off).
 The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
 floorplan, section Power grid.
 
@@ -409,7 +409,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P6 and T12, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P6 and T14, hand-off)
    :header-rows: 1
 
    * - Chain
@@ -452,38 +452,31 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
 Each partition chain holds 1,361 flops. A pattern shifted in at ``scan_in[c]`` leaves
 ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays (run T12). Flat at SS in ``shift`` setup passes by 827.3 ps and
-hold by 21.5 ps, and at FF hold passes by 2.4 ps, as in ``func`` (runs P6 and T12, flat
-timing script). The top's own sign-off meets hold in ``shift`` at every corner (run T12).
+netlists, without delays (run T14). Flat at SS in ``shift`` setup passes by 840.2 ps and
+hold by 8.9 ps, and at FF hold passes by 2.4 ps, as in ``func`` (runs P6 and T14, flat
+timing script). The top's own sign-off meets hold in ``shift`` at every corner (run T14).
 
 Open items
 ----------
 
-Every miss below but the top's setup stands in the sign-off's list of pending items with its
-figure.
+Both levels' sign-off runs say ``SIGNOFF PASS`` (runs P6 and T14). Every miss below
+stands in the sign-off's list of pending items with its figure, or is a known limit of
+the views.
 
-* The top's sign-off run is run T13's, and its verdict is
-  ``SIGNOFF FAIL``, with 27 checks passed and the slack check failed. Setup misses
-  by 14.6 ps at SS on the ``tx*_ready`` inputs of five partitions, because the flow picks
-  the port budgets' reference register with both corners loaded and the sign-off run with
-  one. Hold, slew and the port registers' clock meet their limits, DRC and LVS are clean
-  and the static drop is 1.56% on VDD and 1.30% on VSS against 2.0%. The worst slew pin
-  reads 318.9 ps at FF against 320 ps. Run T12's sign-off had met setup by 12.3 ps,
-  with the mutant draw its only open item. The setup miss has had one attempt and has a
-  known fix, so it is not in the pending list.
-* Flat timing with the partition's netlist passes, with hold +2.4 ps at FF (runs P6 and
-  T12). The partition's timing view carries its internal delays without the 5% derate,
-  so a crossing into a partition reads hold about 12 ps better at the top than flat. The
-  top keeps 18 ps of hold margin at the partitions' register-bus pins for that reason, and
-  an integrator who times against the views must allow for it too.
-* The top's clock misses its flat targets: insertion 708.6 ps against 595 ps and skew
-  201.2 ps against 100 ps at SS with OCV. The taps spread over 3.8 ps against 20 ps (runs
-  P6 and T12). The partition's registers spread over 89.1 ps at SS (run P6), more than
+* Flat timing with the partition's netlist passes, with setup +9.4 ps at SS and hold
+  +2.4 ps at FF (runs P6 and T14). The partition's timing view carries its internal delays
+  without the 5% derate, so a crossing into a partition reads hold about 12 ps better at
+  the top than flat. The top keeps 18 ps of hold margin at the partitions' register-bus
+  pins for that reason, and an integrator who times against the views must allow for it
+  too.
+* The top's clock misses its flat targets: insertion 675.6 ps against 595 ps and skew
+  122.0 ps against 100 ps at SS with OCV. The taps spread over 14.9 ps against 20 ps (runs
+  P6 and T14). The partition's registers spread over 89.1 ps at SS (run P6), more than
   the flat skew limit leaves them.
-* The bench's mutant draw caught 23 of 30 in run T12's sign-off. Two later checks, the
-  lone descriptors in step after a core reset and the exact wake-up time of a closed
-  root gate, bring it to 26 of 30 against a bar of 26 in the function checks of the
-  commit that carries these notes. Of the four survivors, one holds the root gate open
+* The top's worst slew pin reads 318.9 ps at FF against 320 ps (run T14), with little
+  margin.
+* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T14, sign-off). Of
+  the four survivors, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
   port timing, and one changes only the bank choice for ranks that compete, which the
   specification leaves to the RTL.

@@ -21,62 +21,61 @@ so those paths are estimates.
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
      - setup +24.8 ps, hold +0.6 ps at FF
-     - P6 and T13, sign-off (SIGNOFF PASS)
+     - P6 and T14, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
-     - setup -14.6 ps at SS on the ``tx*_ready`` inputs (8 endpoints), met at TT and FF
-       and in ``shift``; hold met at every corner in both modes (+5.5 ps at FF)
-     - T13, sign-off (SIGNOFF FAIL)
+     - setup +6.9 ps at SS, hold +5.5 ps at FF, met at every corner in both modes
+     - T14, sign-off (SIGNOFF PASS)
    * - Flat setup and hold across both levels
      - as above
-     - setup +4.4 ps at SS, hold +8.9 ps at SS and +2.4 ps at FF in both modes
-     - T13, flat timing script
+     - setup +9.4 ps at SS, hold +8.9 ps at SS and +2.4 ps at FF in both modes
+     - T14, flat timing script
    * - Partition utilization
      - 54%
      - 53.82% of the 12,717 um2 core
-     - P6 and T13, utilization script
+     - P6 and T14, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
-     - T13, channel script
+     - T14, channel script
    * - SLVT share
      - at most 25% of cells
-     - partition 7.97%, top 18.08%, flat 9.05%
-     - T13, SLVT script
+     - partition 7.97%, top 18.09%, flat 9.05%
+     - T14, SLVT script
    * - Hold buffers
      - under 8% of cell area
      - partition 5.05%, top 6.09%, flat 5.17%
-     - T13, hold-buffer script
+     - T14, hold-buffer script
    * - Clock insertion
      - at most 595 ps
      - 675.6 ps flat at SS with OCV, latest at ``u_offset_allocator.row[427]``
-     - T13, clock script
+     - T14, clock script
    * - Clock skew
      - at most 100 ps
      - 122.0 ps flat at SS with OCV; the partition's own registers 89.1 ps at SS with
        OCV in its slow view
-     - T13, clock script; P6, partition view
+     - T14, clock script; P6, partition view
    * - Tap arrivals
      - within 20 ps
      - 14.2 ps at SS, 13.3 ps at TT and 12.8 ps at FF in the routed top's table, mean
-       343.4 ps at SS; 3.8 ps flat at SS with OCV in runs P6 and T12
-     - T13, tap table; T12, clock script
+       343.4 ps at SS; 14.9 ps flat at SS with OCV
+     - T14, tap table and clock script
    * - Port registers' clock skew
      - at most 58.8 ps
      - partition 33.8 ps; top 32.6 ps
-     - T13, sign-off
+     - P6 and T14, sign-off
    * - Idle standard-cell power
      - at most 15% of full load
-     - 7.77% (7.856 mW idle, 101.140 mW full load, flat at SS, macros left out)
-     - T13, idle power script
+     - 7.77% (7.857 mW idle, 101.140 mW full load, flat at SS, macros left out)
+     - T14, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
      - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
-     - T13, sign-off
+     - P6 and T14, sign-off
    * - Slew
      - 320 ps
      - met at both levels; the top's worst pin 318.9 ps at FF
-     - T13, sign-off
+     - P6 and T14, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
      - 48.5 ps

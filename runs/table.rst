@@ -247,3 +247,15 @@ placement is the placer's routability estimate, not a global route.
      - 0 at both levels (sign-off)
      - partition 5,299; top 5,427 (sign-off)
      - t13_one_piece_top.rst
+   * - T14
+     - chimbote_a2a
+     - f3a8254
+     - seventh ECO round on run T13's routed top (port-path trim), final stage, hand-off,
+       sign-off and own checks
+     - +6.9 (sign-off)
+     - 0 (sign-off)
+     - +5.5 at FF (sign-off)
+     - run T13's
+     - 0 (sign-off)
+     - 5,428 (sign-off)
+     - t14_port_trim.rst
