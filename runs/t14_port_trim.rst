@@ -200,9 +200,11 @@ Not done
 --------
 
 * Run T14 is not a rebuild in one piece. Its stages up to the sixth round are run T13's,
-  made by ``make signoff`` from a fresh clone, and this round ran on that build. The
-  signatures show that ``make`` on this commit reuses them and runs only the new round and
-  the stages after it.
+  made by ``make signoff`` from a fresh clone, and this round ran on that build. A fresh
+  clone of commit 33f65de, pointed at that build, computes every stage signature equal to
+  the build's own (``make -n top-final handoff`` into a copy of ``build/signatures``, then
+  ``diff``). Its stages are therefore the ones that ``make`` on this commit reuses. The
+  rebuild in one piece of this commit, about six hours, has not been run.
 * The trim judges hold at FF through an offset of -17.2 ps, the difference between the
   worst port-path hold of the two-corner session and that of the fast session. It equals
   the two reference registers' difference of arrival at FF only when the same path is
