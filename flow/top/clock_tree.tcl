@@ -28,10 +28,9 @@ set head_master BUFx4_ASAP7_75t_R
 # head is a tree buffer.
 set far_head_distance 60.0
 set macro_master BUFx8_ASAP7_75t_R
-# The trunk from the root gate to the die centre (about 290 um) is one
-# segment on the wide rule, which gives 25 ps of wire delay against a
-# buffer stage's 45 ps (run T5 had two segments of 145 um). At the default
-# width that routing leaves, the ECO's trunk stage adds a repeater midway.
+# The trunk from the root gate to the die centre (about 290 um) is built as
+# one segment. Extraction gives it about 12 ohm/um on M6 and M7 whatever its
+# width, so the ECO's trunk stage adds a repeater midway.
 set segment_length 300.0
 # The levels of the tree run in neighbouring gaps of the M6 straps, this far
 # apart. In run T5 the trunk and the west branches shared the centre line,
@@ -313,12 +312,10 @@ foreach inst [$block getInsts] {
 
 # NON-DEFAULT RULE
 # The trunk, branches and drops take the width table's 0.16 um step, five
-# times the minimum, at more than twice the minimum spacing. Their
-# resistance is 2.4 ohm/um on M6 against 5.9 at the doubled width of run T5.
-# The rule lasts only through the clock routing stage. The detailed router
-# reads every wire already in the database at the layer's default width and
-# writes it back so, and in run T9's final database each tree wire was
-# 0.032 um wide, about 12 ohm/um on M6 (see the ECO's trunk stage).
+# times the minimum, at more than twice the minimum spacing. The kit's
+# extraction rules hold one width per layer, so a wide wire extracts with
+# the narrow wire's resistance (11.9 ohm/um on M6, 12.5 on M7) and gains
+# only a lower coupling. The global route stage takes the rule off again.
 create_ndr -name clock_tree_rule -width {M6 0.16 M7 0.16} -spacing {M6 0.08 M7 0.08}
 set rule [$block findNonDefaultRule clock_tree_rule]
 foreach net $tree_nets {

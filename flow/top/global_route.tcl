@@ -86,7 +86,10 @@ if {$moved > 0} {
 # spine's buses on M6 and M7, stayed over capacity through 50 extra
 # iterations, and the router then dropped the rule on that net by itself.
 # The stage stops on any overflow, so detailed routing never starts from a
-# congested global route.
+# congested global route. The rule lowers only coupling, because extraction
+# reads one resistance per layer. Kept on the routed top of run T15, it
+# brought the taps 18 ps earlier at SS, and the first ECO route then failed
+# its connectivity check on clock_pair_east_out.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

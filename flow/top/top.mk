@@ -215,8 +215,8 @@ $(TOP_BUILD)/eco3/5_5_eco.odb: $(TOP_BUILD)/eco2/5_4_eco.odb $(call signature,to
 	$(call top_eco_round,$(TOP_BUILD)/eco3,5_5,$(TOP_BUILD)/eco2/5_4_eco.odb)
 
 # TRUNK REPEATER AND LAST ROUND
-# The detailed router narrows the tree's wires to the default width, so the trunk's
-# one long segment gets a repeater at its middle (see trunk_split.tcl), and a fourth
+# Extraction reads the tree's wires at about 12 ohm/um whatever their width, so the
+# trunk's one long segment gets a repeater at its middle (see trunk_split.tcl), and a fourth
 # round repairs on the faster tree.
 $(TOP_BUILD)/eco4/5_6_trunk.odb: $(TOP_BUILD)/eco3/5_5_eco.odb \
   $(call signature,top_trunk,flow/top/trunk_split.tcl flow/top/common.tcl flow/top/libraries.tcl flow/top/clock_figures.tcl \

@@ -17,11 +17,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
-# The detailed router reads every wire already in the database at the layer's
-# default width, whatever rule it was routed with, and writes it back so. The
-# tree's wide rule therefore lasted only until the first detailed route after
-# the clock routing stage: in run T9's final database every tree wire is
-# 0.032 um wide, and the single trunk segment of 280 um on M6 (4.2 kohm,
+# Extraction gives the tree's wires about 12 ohm/um on M6 and M7 whatever
+# their width. In run T9 the single trunk segment of 280 um on M6 (4.2 kohm,
 # 51 fF) reached the centre with a slew of 374 ps at SS. A trunk segment
 # longer than this gets a repeater at its middle, which takes the loads east
 # of it; the clock tree stage now builds segments no longer than this.
