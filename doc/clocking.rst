@@ -71,18 +71,24 @@ outline or another count of columns without change.
 
 Every buffer is an SLVT BUFx12f (RVT and LVT buffers brought the taps to 427 and 339 ps,
 run T2). Each level of the tree has a gap of the M6 straps to itself, and each drop the
-middle of a gap between M7 straps. The trunk, branches and drops take a non-default rule
-of 0.16 um width (the width table's first step above the minimum) and 0.08 um spacing,
-which gives 2.4 ohm/um on M6. The tap nets keep the default rule, since the wide rule
-has no room next to a partition's edge.
+middle of a gap between M7 straps. For the clock routing stage the trunk, branches and
+drops take a non-default rule of 0.16 um width (the width table's first step above the
+minimum) and 0.08 um spacing. The tap nets keep the default rule, since the wide rule has
+no room next to a partition's edge. The global route stage takes the rule off again,
+because with it a few routing cells beside the west counter macros stayed over capacity.
 
-The wide rule does not reach the final database. The detailed router reads every wire
-already in the database at the layer's default width and writes it back so, whatever
-rule the wire was routed with. In run T9's final layout every tree wire is 0.032 um wide,
-about 12 ohm/um on M6. The trunk's 280 um segment then had 4.2 kohm and 51 fF, and its
-far end at the centre buffer and the core groups' heads saw a slew of 374 ps at SS
-against the 320 ps limit. The tap arrival of 275 ps that the clock routing stage reads
-on its own wide wires became 369 ps on the routed top. The ECO's trunk stage
+The wide rule does not lower the tree's resistance. The kit's extraction rules hold one
+width per layer, with 11.9 ohm/um on M6 and 12.5 ohm/um on M7 at any width, so a wide
+wire extracts with the resistance of a narrow one and gains only a lower coupling. In
+run T15 the rule was kept on the routed top. The trunk's first segment extracted at
+4,225.6 ohm against 4,220.3 ohm without the rule, the taps came 17.8 ps earlier at SS
+from the lower coupling, and the first ECO route then stopped on a connectivity error at
+a column buffer's input (``runs/t15_tree_rule.rst``).
+
+In run T9's final layout the trunk's 280 um segment had 4.2 kohm and 51 fF, and its far
+end at the centre buffer and the core groups' heads saw a slew of 374 ps at SS against
+the 320 ps limit. The tap arrival of 275 ps that the clock routing stage reads, with no
+signal yet routed beside the tree, became 369 ps on the routed top. The ECO's trunk stage
 (``flow/top/trunk_split.tcl``) therefore puts a repeater at the middle of any trunk
 segment longer than 150 um, which takes the loads east of it, and routes the two halves
 on M6 and M7. In run T11 this brought the taps from 366.9 ps to 335.0 ps at SS.

@@ -623,7 +623,7 @@ therefore set from the measured parts.
      - Measured
    * - root gate and H-tree, pin to tap
      - 280 ps
-     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table)
+     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table); 343.3 ps in the first ECO balance with the wide rule kept, against 361.1 ps without it (run T15)
    * - tap spread
      - 10 ps
      - 34.2 ps (run T5); 4.2 ps and 3.9 ps (runs T6 and T8, clock routing stage); 18.9 ps on the routed top with 11 tree nets open (run T8); 4.9 ps on the routed top, 5.3 ps flat with OCV (run T9); 4.1 ps on the routed top, 4.5 ps flat with OCV (run T11); 3.5 ps on the routed top, 3.8 ps flat with OCV (run T12); 14.2 ps on the routed top, 14.9 ps flat with OCV (run T14)
@@ -643,15 +643,18 @@ therefore set from the measured parts.
      - 60 + 10 + 2 x 15 = 100 ps, the limit
      - 228.0 ps (runs P4 and T5); 280.7 ps (runs P6 and T9); 183.0 ps (runs P6 and T10); 194.4 ps (runs P6 and T11); 201.2 ps (runs P6 and T12); 122.0 ps (runs P6 and T14)
 
-The taps' budget follows from the tree of run T6: one trunk segment on the wide rule
-and each level in its own gap of the M6 straps. The partition's skew budget leaves
+The taps' budget follows from the tree of run T6 on its own extracted wires, with one
+trunk segment and each level in its own gap of the M6 straps. The partition's skew budget leaves
 the flat limit room for the taps and the top's groups. The partition's tree does not
 meet it yet, even after the ECO's skew trim of run P6 (see Chimbote-A2A clocking).
 
 On the routed top of run T9 the taps arrive at 369.4 ps, 89 ps over their budget,
-although the tree's own wires gave 273.6 ps before any signal was routed. The detailed
-router had narrowed every tree wire to the default width, which the budget's wide rule
-did not foresee (Chimbote-A2A clocking, section H-tree). A repeater on the trunk brought
+although the tree's own wires gave 273.6 ps before any signal was routed. The budget
+counted on the wide rule for 2.4 ohm/um on M6, which no extraction of this kit gives.
+Its rules hold one resistance per layer whatever the width, so the rule lowers only the
+coupling, and the 273.6 ps came from a tree with no signal beside it (Chimbote-A2A
+clocking, section H-tree). Kept through routing in run T15, the rule gained 17.8 ps at
+the taps. A repeater on the trunk brought
 the taps to 335.0 ps (run T11), still 55 ps over. The ECO now balances the groups on the
 routed wires. On run T11 the groups lie from 505.7 to 700.1 ps flat against the
 partitions' 551.7 to 617.9 ps. The latest group, ``core_4``, has no delay buffer left,

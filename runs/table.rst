@@ -259,3 +259,14 @@ placement is the placer's routability estimate, not a global route.
      - 0 (sign-off)
      - 5,428 (sign-off)
      - t14_port_trim.rst
+   * - T15
+     - chimbote_a2a
+     - 2c1d7eb, tree rule kept at global route
+     - first ECO round on run T14's clock routing stage, stopped in its route (DRT-0206)
+     - -223.0 (before the round's repair)
+     - -27,184.4 (before the round's repair)
+     - -56.8 at SS, -22.8 at FF (before the round's repair)
+     - 0
+     - 0 (detailed route)
+     - not reached
+     - t15_tree_rule.rst
