@@ -270,3 +270,15 @@ placement is the placer's routability estimate, not a global route.
      - 0 (detailed route)
      - not reached
      - t15_tree_rule.rst
+   * - T16
+     - both levels
+     - bb84909
+     - ``make signoff`` from a fresh clone, stopped during the top's sign-off run; every
+       database up to the top's final stage the same as run T14's, partition ``SIGNOFF PASS``
+     - as run T14
+     - as run T14
+     - as run T14
+     - 0
+     - as run T14
+     - as run T14
+     - t16_rebuild.rst
