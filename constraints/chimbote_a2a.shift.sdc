@@ -33,7 +33,7 @@ set register_outside [at_mean_arrival reg_clk]
 
 # Scan chains
 # Chains 0 to 9 shift on clk and chain 10 on reg_clk. Every scan port keeps 3 ns outside, which
-# fits inside the partitions' own shift budgets (4 ns before scan_in, 6 ns after scan_out).
+# fits inside the partitions' own shift budgets (6 ns before scan_in, 4 ns after scan_out).
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$scan_outside -max 3000 $core_scan_in

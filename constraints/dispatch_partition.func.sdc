@@ -57,8 +57,10 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan chains
 # Each chain leaves through a lockup latch that opens at the falling edge, half a period after
-# the flops launch, so scan_out leaves 34% of the period outside (400 ps) instead of a spine
-# output's 60%. With the neighbour's 470 ps inside scan_in the stitch still fits the period.
+# the flops launch, so scan_out keeps 34% of the period outside (400 ps) instead of a spine
+# output's 60%, and scan_in keeps 470 ps. That leaves 776 ps inside scan_out and 706 ps
+# inside scan_in, more than the 1,176 ps stitch between neighbours, so these budgets do not
+# split the stitch. The top times it whole with the partition views, and so does flat timing.
 set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]

@@ -13,6 +13,7 @@ module descriptor_coalescer
   // RESERVATIONS
   input  logic [BANKS-1:0]                           reserve_valid,
   input  logic [BANKS-1:0][DEST_BITS-1:0]            reserve_dest,
+  input  logic                                       decision_hold,
 
   // WRITES FROM THE OFFSET REGISTER
   input  logic [BANKS-1:0]                           write_valid,
@@ -65,8 +66,10 @@ module descriptor_coalescer
   // tick count at which it expires, which costs one comparator per region, not a counter.
   // The send decision follows the expiry by two edges: a token that looked a region up before
   // the expiry was visible commits at most two edges later and still joins the closing round.
+  // A set-aside rank commits one edge later still, so a decision due while it waits is taken
+  // at the next tick instead.
   assign tick = tick_phase == 3'd7;
-  assign decide = decide_delay[1];
+  assign decide = decide_delay[1] & ~decision_hold;
   assign expiry = epoch + AGE_BITS'(tick) + timeout_units;
 
   always_ff @(posedge clk) begin

@@ -103,6 +103,7 @@ module dispatch_partition
   logic [BANKS-1:0][DESTINATIONS-1:0]        region_available;
   logic [BANKS-1:0][DESTINATIONS-1:0][3:0]   region_reserved;
   logic [BANKS-1:0][DESTINATIONS-1:0]        region_ready;
+  logic                                      decision_hold;
   logic [BANKS-1:0]                          lane_valid;
   logic [BANKS-1:0][DEST_BITS-1:0]           lane_dest;
   logic [BANKS-1:0][2:0]                     lane_slot;
@@ -252,6 +253,7 @@ module dispatch_partition
     .lane_dest        (lane_dest),
     .lane_slot        (lane_slot),
     .lane_index       (lane_index),
+    .decision_hold    (decision_hold),
     .request_busy     (request_busy)
   );
 
@@ -278,6 +280,7 @@ module dispatch_partition
     .cfg_timeout      (cfg_timeout),
     .reserve_valid    (reserve_valid),
     .reserve_dest     (reserve_dest),
+    .decision_hold    (decision_hold),
     .write_valid      (write_valid),
     .write_dest       (write_dest),
     .write_slot       (write_slot),

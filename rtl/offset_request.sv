@@ -28,6 +28,7 @@ module offset_request
   output logic [BANKS-1:0][2:0]                          lane_slot,
   output logic [TOKEN_INDEX_BITS-1:0]                    lane_index,
 
+  output logic                                           decision_hold,
   output logic                                           request_busy
 );
 
@@ -116,6 +117,22 @@ module offset_request
   logic [PERMUTATIONS-1:0]                selected;
   logic                                   any_valid;
   logic                                   any_greedy;
+
+  // SPLIT TOKEN
+  logic [MAX_RANKS-1:0]                   last_rank;
+  logic [MAX_RANKS-1:0]                   front_rank_valid;
+  logic [PERMUTATIONS-1:0]                front_valid;
+  logic [PERMUTATIONS-1:0]                first_front;
+  logic                                   any_front;
+  logic [BANKS-1:0]                       last_available;
+  logic [BANKS-1:0]                       last_bank;
+  logic                                   split;
+  logic [MAX_RANKS-1:0]                   released_rank_valid;
+  logic                                   remainder_valid;
+  logic [MAX_RANKS-1:0]                   remainder_rank;
+  logic [DEST_BITS-1:0]                   remainder_dest;
+  logic [BANKS-1:0]                       remainder_bank;
+  logic [2:0]                             remainder_slot;
   logic [MAX_RANKS-1:0][BANKS-1:0]        choice;
   logic [BANKS-1:0]                       chosen_valid;
   logic [BANKS-1:0][DEST_BITS-1:0]        chosen_dest;
@@ -179,14 +196,16 @@ module offset_request
 
   // LOOKUP
   // The four regions of every rank are read from the region state, with the reservation of
-  // the previous token added, since that one is committed only at the end of this cycle.
+  // the previous token added, since that one is committed only at the end of this cycle, and
+  // that of a set-aside rank, which requests only at the end of this cycle.
   always_comb begin
     for (int r = 0; r < MAX_RANKS; r++) begin
       for (int b = 0; b < BANKS; b++) begin
         logic       bump;
         logic [2:0] count;
         count = region_reserved[b][head_rank[r]][2:0];
-        bump = reserve_valid[b] & (reserve_dest[b] == head_rank[r]);
+        bump = (reserve_valid[b] & (reserve_dest[b] == head_rank[r]))
+             | (remainder_valid & remainder_bank[b] & (remainder_dest == head_rank[r]));
         found_count[r][b] = count + 3'(bump);
         found_available[r][b] = region_available[b][head_rank[r]] & ~(bump & (count == 3'd7));
       end
@@ -269,8 +288,56 @@ module offset_request
     any_greedy = seen_greedy;
   end
 
-  assign selected = any_greedy ? first_greedy : first_valid;
-  assign release_head = lookup_valid & any_valid;
+  // SPLIT TOKEN
+  // When the ranks cannot take distinct banks but all except the last can, those request now
+  // and the last rank requests alone at the next edge, which a port never uses for a request.
+  // It takes the lowest bank with a free slot, even one that another rank of the token took,
+  // since its descriptor lands one cycle after theirs.
+  always_comb begin
+    logic later;
+    later = 1'b0;
+    for (int r = MAX_RANKS - 1; r >= 0; r--) begin
+      last_rank[r] = head_rank_valid[r] & ~later;
+      later = later | head_rank_valid[r];
+    end
+  end
+
+  assign front_rank_valid = head_rank_valid & ~last_rank;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int p = 0; p < PERMUTATIONS; p++) begin
+      front_valid[p] = 1'b1;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        front_valid[p] = front_valid[p]
+                       & (~front_rank_valid[r] | lookup_available[r][PERMUTATION[p][r]]);
+      end
+      first_front[p] = front_valid[p] & ~seen;
+      seen = seen | front_valid[p];
+    end
+    any_front = seen;
+  end
+
+  always_comb begin
+    logic seen;
+    for (int b = 0; b < BANKS; b++) begin
+      last_available[b] = 1'b0;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        last_available[b] = last_available[b] | (last_rank[r] & lookup_available[r][b]);
+      end
+    end
+    seen = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      last_bank[b] = last_available[b] & ~seen;
+      seen = seen | last_available[b];
+    end
+  end
+
+  assign split = ~any_valid & any_front & (|last_available) & (|front_rank_valid);
+  assign selected = any_greedy ? first_greedy : (any_valid ? first_valid : first_front);
+  assign released_rank_valid = split ? front_rank_valid : head_rank_valid;
+  assign release_head = lookup_valid & (any_valid | split);
 
   always_comb begin
     for (int r = 0; r < MAX_RANKS; r++) begin
@@ -281,7 +348,7 @@ module offset_request
             choice[r][b] = choice[r][b] | selected[p];
           end
         end
-        choice[r][b] = choice[r][b] & head_rank_valid[r];
+        choice[r][b] = choice[r][b] & released_rank_valid[r];
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -296,6 +363,41 @@ module offset_request
     end
   end
 
+  // Set-aside rank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remainder_valid <= 1'b0;
+      remainder_rank <= '0;
+      remainder_bank <= '0;
+      remainder_slot <= '0;
+    end else begin
+      remainder_valid <= release_head & split;
+      if (release_head && split) begin
+        remainder_rank <= last_rank;
+        remainder_bank <= last_bank;
+        for (int r = 0; r < MAX_RANKS; r++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (last_rank[r] && last_bank[b]) begin
+              remainder_slot <= lookup_count[r][b];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The request register still holds the token's index and every rank's destination
+  always_comb begin
+    remainder_dest = '0;
+    for (int r = 0; r < MAX_RANKS; r++) begin
+      remainder_dest = remainder_dest | ({DEST_BITS{remainder_rank[r]}} & alloc_req_dest[DEST_BITS*r +: DEST_BITS]);
+    end
+  end
+
+  // A tick's send decision waits for the next tick while a set-aside rank is still to request,
+  // because the rank looked its region up before an expiry on this tick became visible.
+  assign decision_hold = remainder_valid;
+
   // REQUEST REGISTER
   // Edge 0 of the offset latency. The pins carry the ranks in merge order; the bank of each
   // lane stays in the in-flight table.
@@ -307,8 +409,13 @@ module offset_request
       request_dest <= '0;
       request_slot <= '0;
       request_index <= '0;
+    end else if (remainder_valid) begin
+      alloc_req_valid <= remainder_rank;
+      request_valid <= remainder_bank;
+      request_dest <= {BANKS{remainder_dest}};
+      request_slot <= {BANKS{remainder_slot}};
     end else begin
-      alloc_req_valid <= release_head ? head_rank_valid : '0;
+      alloc_req_valid <= release_head ? released_rank_valid : '0;
       alloc_req_dest <= head_rank;
       request_valid <= release_head ? chosen_valid : '0;
       request_dest <= chosen_dest;
@@ -349,6 +456,6 @@ module offset_request
   assign lane_slot = flight_slot[STAGES-1];
   assign lane_index = flight_index[STAGES-1];
 
-  assign request_busy = head_valid | skid_valid | (|request_valid) | (|flight_valid);
+  assign request_busy = head_valid | skid_valid | remainder_valid | (|request_valid) | (|flight_valid);
 
 endmodule

@@ -33,7 +33,10 @@ module rank_lookup
   logic                        second_read_done;  // second read data arrives this cycle
   logic                        second_read_allowed;
   logic                        second_read_issue;
+  logic                        replay;            // first read to repeat after a table access
+  logic                        replay_issue;
   logic                        record_start;
+  logic [ROW_ADDRESS_BITS-1:0] first_row [COPIES];
   logic [ROW_ADDRESS_BITS-1:0] second_row [COPIES];
   logic [SELECT_BITS-1:0]      first_select [COPIES];
   logic [SELECT_BITS-1:0]      second_select [COPIES];
@@ -49,23 +52,28 @@ module rank_lookup
   // The second read overwrites the macro output, so it waits until the entries register is free
   // or being emptied. While it waits, the first read's data stays on the macro output.
   assign second_read_allowed = ~entries_valid | entries_ready;
-  assign second_read_issue = first_read_done & second_read_allowed;
+  assign second_read_issue = first_read_done & ~replay & ~table_request & second_read_allowed;
 
   // A new record may start in the cycle that captures the previous record's second read.
   assign record_ready = ~first_read_done & ~table_request & second_read_allowed;
   assign record_start = record_valid & record_ready;
 
-  // A table access never falls between the two reads of one record.
-  assign table_grant = table_request & ~first_read_done;
-  assign table_write_enable = table_request & ~first_read_done & table_write;
+  // A table access takes the tables at once. A record waiting between its reads loses its
+  // first read's data to the access, so it reads its first half again before the second,
+  // and both halves come from the table as the access left it.
+  assign table_grant = table_request;
+  assign table_write_enable = table_request & table_write;
+  assign replay_issue = first_read_done & replay & ~table_request;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_read_done <= 1'b0;
       second_read_done <= 1'b0;
+      replay <= 1'b0;
     end else begin
-      first_read_done <= record_start | (first_read_done & ~second_read_allowed);
+      first_read_done <= record_start | (first_read_done & ~second_read_issue);
       second_read_done <= second_read_issue;
+      replay <= first_read_done & (table_request | (replay & ~replay_issue));
     end
   end
 
@@ -73,13 +81,16 @@ module rank_lookup
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
     assign table_enable[k] = record_start
                            | second_read_issue
+                           | replay_issue
                            | (table_grant & (table_write | (k == 0)));
 
     always_comb begin
-      if (first_read_done) begin
-        table_address[k] = second_row[k];
-      end else if (table_request) begin
+      if (table_request) begin
         table_address[k] = table_row;
+      end else if (replay) begin
+        table_address[k] = first_row[k];
+      end else if (first_read_done) begin
+        table_address[k] = second_row[k];
       end else begin
         table_address[k] = record_data[EXPERT_BITS*k+SELECT_BITS +: ROW_ADDRESS_BITS];
       end
@@ -97,10 +108,12 @@ module rank_lookup
     // Held record fields
     always_ff @(posedge clk) begin
       if (rst) begin
+        first_row[k] <= '0;
         second_row[k] <= '0;
         first_select[k] <= '0;
         second_select[k] <= '0;
       end else if (record_start) begin
+        first_row[k] <= record_data[EXPERT_BITS*k+SELECT_BITS +: ROW_ADDRESS_BITS];
         second_row[k] <= record_data[EXPERT_BITS*(k+COPIES)+SELECT_BITS +: ROW_ADDRESS_BITS];
         first_select[k] <= record_data[EXPERT_BITS*k +: SELECT_BITS];
         second_select[k] <= record_data[EXPERT_BITS*(k+COPIES) +: SELECT_BITS];
