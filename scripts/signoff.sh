@@ -19,8 +19,9 @@ own_check() {
 make partition-final THREADS=8 || exit 1
 
 # TOP LAYOUT BESIDE THE PARTITION'S SIGN-OFF
-# The top's flow holds four threads, so the partition's sign-off takes eight beside it.
-signoff run signoff/dispatch_partition.toml -j 8 --record > build/signoff_run/dispatch_partition.log 2>&1 &
+# The top's flow holds eight threads and twelve while it routes. The partition's sign-off
+# takes seven beside it and ends before the top's first route.
+signoff run signoff/dispatch_partition.toml -j 7 --record > build/signoff_run/dispatch_partition.log 2>&1 &
 partition_signoff=$!
 make top-views top-final THREADS=8 || { wait $partition_signoff; exit 1; }
 make handoff || { wait $partition_signoff; exit 1; }
@@ -28,7 +29,8 @@ wait $partition_signoff || status=1
 tail -n 1 build/signoff_run/dispatch_partition.log
 
 # TOP SIGN-OFF BESIDE THE CHECKS OF ONE LEVEL
-signoff run signoff/chimbote_a2a.toml -j 8 --record > build/signoff_run/chimbote_a2a.log 2>&1 &
+# The three checks take two threads each.
+signoff run signoff/chimbote_a2a.toml -j 9 --record > build/signoff_run/chimbote_a2a.log 2>&1 &
 top_signoff=$!
 for target in scan-shift four-state targets; do
   own_check $target

@@ -64,7 +64,7 @@ global_route -verbose
 set_thread_count 12
 detailed_route -output_drc build/top/route/4_5_clock_route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
-set_thread_count 4
+set_thread_count 8
 
 foreach net $hidden {
   $net clearSpecial

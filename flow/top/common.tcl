@@ -8,7 +8,7 @@ set x_grid 0.432 ;# common multiple of the site width 0.054 and the M5 pitch 0.0
 set core_margin_x 2.160 ;# room for the core ring clear of the pins, whole sites
 set core_margin_y 2.160 ;# whole rows
 
-set_thread_count 4
+set_thread_count 8
 
 proc to_um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}

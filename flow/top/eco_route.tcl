@@ -93,7 +93,7 @@ puts "ECO: [routed_nets] nets keep their wires, $unrouted to route"
 set_thread_count 12
 detailed_route -output_drc $eco_reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set markers [detailed_route_num_drvs]
-set_thread_count 4
+set_thread_count 8
 puts "ECO: $markers routing markers"
 write_db $eco_output
 if {$markers > 0} {

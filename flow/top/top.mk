@@ -15,7 +15,7 @@ PARTITION_LIB   ?= $(PARTITION_VIEWS)/dispatch_partition_slow.lib
 TOP_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ENV         := TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(abspath $(PARTITION_LEF)) PARTITION_LIB=$(abspath $(PARTITION_LIB)) \
                    PLATFORM_DIR=$(TOP_PLATFORM) THREADS=4
-TOP_OPENROAD    := openroad -no_init -no_splash -exit -threads 4
+TOP_OPENROAD    := openroad -no_init -no_splash -exit -threads 8
 TOP_ORFS_MAKE   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) \
                   NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ENV)
 

@@ -52,9 +52,9 @@ if {[llength $opens] > 0} {
   puts "routed again: $names"
   set_routing_layers -signal M2-M7 -clock M6-M7
   global_route -allow_congestion
-  set_thread_count 8
+  set_thread_count 12
   detailed_route -output_drc $reports/tree_repair_drc.rpt -verbose 1
-  set_thread_count 4
+  set_thread_count 8
   set markers [detailed_route_num_drvs]
   if {$markers > 0} {
     error "$markers routing markers after the tree nets' repair, see $reports/tree_repair_drc.rpt"

@@ -115,9 +115,9 @@ puts "tree: $touched nets touched, $cleared of them lose their wires"
 # ROUTE
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -allow_congestion
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc $reports/tree_slew_drc.rpt -verbose 1
-set_thread_count 4
+set_thread_count 8
 set markers [detailed_route_num_drvs]
 write_db $output
 if {$markers > 0} {
