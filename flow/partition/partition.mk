@@ -18,7 +18,7 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 
-PARTITION_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+PARTITION_OPENROAD = openroad -no_init -no_splash -exit -threads 8
 
 # Runs one stage script and keeps its log and run time; a failed stage shows the end of its log
 define partition_stage

@@ -1,4 +1,4 @@
-set thread_count 4
+set thread_count 8
 set build build/partition
 set platform $::env(FLOW_HOME)/platforms/asap7
 # Synthesis and placement both leave these out. DFFHQx4 has no scan twin, and the scan flops and
@@ -96,7 +96,7 @@ set slew_margin 10
 
 # ROUTING
 set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.20}
-set detail_route_threads 8
+set detail_route_threads 14
 # Markers that survive this many passes do not go away with more, and each pass costs a minute.
 set detail_route_iterations 30
 # Every flavour has its own fillers, since a gap takes the implant of its neighbours
