@@ -235,7 +235,7 @@ module offset_request
   // Every assignment of ranks to distinct banks is checked at once. The greedy one gives each
   // rank in merge order its most reserved free region (ties to the lower bank) that no earlier
   // rank took. When that leaves a rank without a bank, the first assignment that fits is taken,
-  // so the token waits only when no assignment exists.
+  // and when none exists the token may be split below.
 
   // Bank b preferred over bank c by rank r
   always_comb begin
@@ -394,8 +394,8 @@ module offset_request
     end
   end
 
-  // A tick's send decision waits for the next tick while a set-aside rank is still to request,
-  // because the rank looked its region up before an expiry on this tick became visible.
+  // A send decision waits one cycle while a set-aside rank is still to request, because the
+  // rank looked its region up before an expiry on this tick became visible.
   assign decision_hold = remainder_valid;
 
   // REQUEST REGISTER

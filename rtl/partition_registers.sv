@@ -84,8 +84,8 @@ module partition_registers
   end
 
   // ACCESS STATE MACHINE
-  // Status accesses finish at the first edge. Table accesses wait for the lookup to grant the
-  // tables, and a read takes the row from copy 0 one edge after the grant.
+  // Status accesses finish at the first edge. The lookup grants a table access in the cycle of
+  // its request, and a read takes the row from copy 0 one edge after the grant.
   always_ff @(posedge clk) begin
     if (rst) begin
       table_request <= 1'b0;
