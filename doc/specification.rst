@@ -547,8 +547,9 @@ pin, so the partition's own tree does not eat into them.
      - 706 ps, pin to register
    * - ``scan_in``, ``scan_out`` (shift only)
      - in, out
-     - 4.0 ns in, 6.0 ns out (same split of 10 ns)
-     - 6.0 ns, 4.0 ns
+     - input delay 6.0 ns, output delay 4.0 ns (of 10 ns)
+     - 4.0 ns pin to register, 6.0 ns clock to pin, since the lockup latch
+       before ``scan_out`` opens at the falling edge
    * - ``scan_en``, ``test_mode``
      - in
      - fixed by case analysis in both modes
