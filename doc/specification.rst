@@ -558,12 +558,19 @@ pin, so the partition's own tree does not eat into them.
 From the kit's SS Liberty a DFFHQNx1 has about 80 to 95 ps clock to output at light
 load and 15 to 25 ps setup, and a BUFx4 stage costs 40 to 70 ps. A pin flop with one
 buffer thus uses about 150 ps of the 470 ps output share, and an input pin with one
-buffer, setup and uncertainty about 130 ps of its 706 ps share (estimates). The
-tightest side is the top driving ``alloc_base`` from station B to two partitions
-across up to about 100 um of spine, about 250 ps of its 470 ps (estimate). To keep
-every crossing short, the top register that meets a partition pin sits beside that
-partition or its column, including the registers of the ``cfg_*`` bus, ``rst`` and
-``busy``.
+buffer, setup and uncertainty about 130 ps of its 706 ps share (estimates).
+
+Station A sits beside its partition and holds the top registers of ``alloc_req_*``,
+``cfg_done``, ``cfg_rdata``, ``busy`` and ``rst``. Station B sits beside its column and
+drives ``alloc_base`` and ``alloc_prefix`` to two partitions across up to about 100 um
+of spine. The ``cfg_*`` inputs pass no station. ``cfg_valid`` (one bit per partition),
+``cfg_write``, ``cfg_table``, ``cfg_index``, ``cfg_wdata`` and ``cfg_timeout`` come from
+single registers in ``register_port``, ``cfg_pause`` and ``cfg_restart`` from
+``context_command``, and ``cfg_context`` from the allocator's active context. Each of
+them is wired to all eight partitions, so the register bus spans the die and is the
+tightest partition crossing. Flat timing leaves 28.5 ps of setup at SS on the
+``cfg_*`` inputs of partition 7, against 475.9 ps on the crossing from station B
+(runs P6 and T14, Hold closure between neighbours).
 
 Die-edge ports
 ~~~~~~~~~~~~~~
