@@ -297,8 +297,9 @@ asynchronous on assertion, and each is synchronized inside the block, so the swi
 release timing of its own. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
 ``reg_rst_n`` for at least 16 ``reg_clk`` cycles, with both clocks running.
 
-* At power-up we assert both. While ``rst_n`` is low the register side is held in reset as
-  well, so the order of the two releases does not matter.
+* At power-up we assert both. The core reset holds the register side in reset as well,
+  from the third ``reg_clk`` edge after ``rst_n`` falls until after it rises, so the order of
+  the two releases does not matter.
 * After ``rst_n`` rises the allocator clears all 64 counter rows, one per cycle, and
   ``rxP_ready`` stays low until it has. A record offered in the first cycle after the
   release is accepted within 128 ``clk`` cycles.

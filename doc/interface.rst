@@ -603,10 +603,11 @@ Where requests meet
    * - A counter wrap in the cycle of a write of 1 to ``STATUS[1]``
      - The wrap wins and ``STATUS[1]`` stays set.
    * - A register access during a core reset
-     - ``reg_ack`` stays low. A ``reg_req`` still raised is carried out after the
-       core reset ends and sees the state after reset. If the core reset comes
-       while ``reg_ack`` is high, ``reg_ack`` falls, and a master that still holds
-       ``reg_req`` sees the access carried out again.
+     - ``reg_ack`` is 0 from the third ``reg_clk`` edge after ``rst_n`` falls. An
+       access acknowledged before that edge was carried out before the reset. A
+       ``reg_req`` still raised at that edge is carried out after the core reset
+       ends and sees the state after reset. If ``reg_ack`` was high, it falls, and a
+       master that still holds ``reg_req`` sees the access carried out again.
    * - A register reset alone during a context command
      - The register side goes idle with ``reg_ack`` low. The core completes the
        command if it had started it, so the access is carried out in full or not
@@ -627,10 +628,12 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Both clocks must
 run during any reset. ``rst_n`` is held low for at least 16 ``clk`` cycles and
-``reg_rst_n`` for at least 16 ``reg_clk`` cycles. The outputs reach the values below
-within that time. Records and beats in flight when ``rst_n`` falls are lost,
-including records accepted in the few cycles before the reset reaches the
-partitions.
+``reg_rst_n`` for at least 16 ``reg_clk`` cycles. The ``clk`` outputs reach the values
+below within that time. ``reg_ack`` reaches 0 at the third ``reg_clk`` edge after
+``rst_n`` falls, since the core reset passes two retiming ``reg_clk`` flops first,
+which at 100 MHz can take up to 30 ns. Records and beats in flight when ``rst_n``
+falls are lost, including records accepted in the few cycles before the reset
+reaches the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +649,9 @@ partitions.
      - 0, beats in flight lost
      - unaffected
    * - ``reg_ack``
-     - 0 (the register side is held in reset by the core reset)
+     - 0 from the third ``reg_clk`` edge after ``rst_n`` falls (the register side is
+       held in reset by the core reset). An access acknowledged before that edge
+       was carried out before the reset, with its data from before the reset.
      - 0
    * - core state
      - ``ACTIVE_CONTEXT`` 0, ``TIMEOUT`` 256, ``STATUS`` 0, status counters 0, token

@@ -390,9 +390,13 @@ the ``clk`` copy to every partition's ``rst`` pin.
   low until the sweep ends. The root gate and every partition gate are held open
   while the reset is asserted and for the depth of the reset pipeline after it, so
   the reset reaches every flop.
-* While the core reset is asserted, its ``reg_clk`` copy holds the register side in
-  reset with ``reg_ack`` low. A ``reg_req`` still raised is carried out after the
-  core reset ends and sees the state after reset.
+* The core reset's ``reg_clk`` copy holds the register side in reset with
+  ``reg_ack`` low. The register-side flops take it at the third ``reg_clk`` edge
+  after ``rst_n`` falls, after the two retiming flops of its ``reset_sync``, which
+  at 100 MHz is up to 30 ns and longer than the shortest core reset. An access that
+  the core finished before the reset can therefore still be acknowledged in that
+  time, with its data from before the reset. A ``reg_req`` still raised at that
+  edge is carried out after the core reset ends and sees the state after reset.
 * **Register reset alone** returns the register side to idle with ``reg_ack`` low.
   The core is not reset and completes any access it has already started, such as a
   context command. After release the register side takes no new access until the
