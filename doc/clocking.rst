@@ -215,7 +215,8 @@ It serves the idle power target, at the price of about 35 ps of insertion.
   gate logic to the partitions and back, so a record accepted as the pause goes out
   keeps the gate open.
 * Any ``rxP_valid``, or a ``reg_req`` through its synchronizer, wakes it. A record
-  that wakes it meets ``rx_ready`` 5 cycles after its ``rxP_valid`` rises.
+  that wakes it is accepted at the fifth ``clk`` edge after the first edge that
+  samples its ``rxP_valid`` high.
 * While the core reset is asserted, and for the depth of the reset pipeline after
   its release, the root gate and every partition gate are held open, so a reset
   always reaches every flop.

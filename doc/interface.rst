@@ -617,9 +617,10 @@ Where requests meet
        then carried out as a new access.
    * - A record offered while the root clock gate closes
      - ``rxP_ready`` is low from the close request. The offered ``rxP_valid`` wakes
-       the clock, and ``rxP_ready`` rises 5 cycles after ``rxP_valid`` when nothing
-       else holds it low. A record on a port whose partition gate alone has closed
-       waits 3 cycles.
+       the clock, and when nothing else holds ``rxP_ready`` low the record is
+       accepted at the fifth ``clk`` edge after the first edge that samples
+       ``rxP_valid`` high. A record on a port whose partition gate alone has closed
+       is accepted at the third.
    * - ``txP_ready`` low during a context command
      - The command waits until the beats are taken.
 

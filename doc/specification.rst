@@ -364,11 +364,12 @@ the command logic have been idle for 16 cycles, never with a ``tx_valid`` high, 
 ``rx_valid`` or ``reg_req`` wakes it. The rules are in Chimbote-A2A clocking, section
 Root clock gate.
 
-The wake-up takes a fixed time. A record offered after the root gate has closed meets
-``rx_ready`` 5 cycles after its ``rx_valid`` rises, since the wake passes the root
-gate's enable register, the pause register and the partition's pin register. A record
-offered to a partition whose own gate has closed while the root gate runs meets
-``rx_ready`` after 3 cycles.
+The wake-up takes a fixed time, counted from the first ``clk`` edge that samples
+``rx_valid`` high. A record offered after the root gate has closed is accepted at the
+fifth ``clk`` edge after that one, since the wake passes the root gate's enable
+register, the pause register and the partition's pin register. A record offered to a
+partition whose own gate alone has closed while the root gate runs is accepted at the
+third.
 
 Resets
 ~~~~~~
@@ -892,9 +893,9 @@ phase of the eight-cycle tick. A partition gate that stays open while idle, or a
 one cycle off, puts its partition out of step.
 
 Whether the root clock gate closes shows at the ports only in the wake-up times given under
-Idle. ``test=idle`` checks both waits exactly, 5 cycles for a record after the root gate
-has closed and 3 cycles for a record on a quiet port beside busy ones. A root gate that
-never closes gives 3 cycles in the first case. A gate held open at its cell, with its
+Idle. ``test=idle`` checks both waits exactly, acceptance at the fifth edge for a record
+after the root gate has closed and at the third for a record on a quiet port beside busy
+ones. A root gate that never closes gives the third edge in the first case. A gate held open at its cell, with its
 enable logic and the pause working, gives the same waits as a good one and is seen only
 by a probe of the root gate wrapper (``u_root_clock.u_root_gate``), built only by hand
 with ``+define+ROOT_GATE_PROBE``. The probe checks the gate's enable against Idle and
