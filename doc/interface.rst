@@ -521,7 +521,8 @@ writes to them are ignored.
    * - 6
      - ``PORT_STATE``
      - [1:0]
-     - [0] busy, [1] paused
+     - [0] busy. [1] is 1 while ``rxP_ready`` is held low by a context command,
+       the counter sweep after a core reset or an idle close request.
 
 The counters 0 to 5 wrap at 16 bits and are cleared only by the core reset.
 
