@@ -308,8 +308,8 @@ Valid and ready
 edge where valid and ready are both high. The sender never drops valid or changes
 its data before the transfer, and the receiver may raise or drop ready at any edge.
 
-* On ``rxP`` the bench is the sender. ``rxP_ready`` may be high at consecutive
-  edges, and every record offered while it is high is taken. Over any long interval
+* On ``rxP`` the bench is the sender. ``rxP_ready`` is never high at two
+  consecutive edges, and every record offered while it is high is taken. Over any long interval
   a port accepts at most one record every second cycle. With every ``txP_ready``
   high and no register traffic, it accepts exactly one record every second cycle
   indefinitely.
