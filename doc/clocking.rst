@@ -281,6 +281,16 @@ Register clock
 side at the west end of the spine. It is not part of the H-tree and has no insertion
 target of its own beyond the 4.5 ns port budget.
 
+The register port takes any ``reg_clk`` frequency up to 100 MHz, at any phase against
+``clk``. The constraints time it at 10 ns, the fastest. Every crossing is a level that
+the handshake holds until the other side has answered through its ``bit_sync``, so no
+crossing needs a lower frequency. The core reset is the one exception. Its ``reg_clk``
+copy reaches the register side at the third ``reg_clk`` edge after ``rst_n`` falls, and
+that edge must come before the counter sweep after the shortest core reset ends, about
+97 ns after the fall. Otherwise the core can carry out a ``reg_req`` held across the
+reset once before the register side is reset and once after it. Below 35 MHz
+``rst_n`` is therefore held low for at least three ``reg_clk`` cycles as well.
+
 Scan
 ----
 

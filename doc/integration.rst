@@ -241,9 +241,9 @@ Clocks
 ``clk`` carries ``core_clk`` at 1.176 ns (850 MHz) in ``func`` and ``scan_clk`` at 10 ns in
 ``shift``. It drives the root clock gate next to the pin, and a scripted H-tree along the
 spine brings it to the eight partitions' clock pins, below which each partition has its
-own gate and tree. ``reg_clk`` runs at 10 ns (100 MHz), asynchronous to ``clk``, and feeds
-only a small tree for the register side at the west end. Both clocks must run during any
-reset.
+own gate and tree. ``reg_clk`` runs at any frequency up to 100 MHz (10 ns), at any phase
+against ``clk``, and feeds only a small tree for the register side at the west end. Both
+clocks must run during any reset.
 
 .. list-table:: Insertion from the clock pin (ps)
    :header-rows: 1
@@ -294,8 +294,9 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register side. Both are active low and
 asynchronous on assertion, and each is synchronized inside the block, so the switch needs no
-release timing of its own. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
-``reg_rst_n`` for at least 16 ``reg_clk`` cycles, with both clocks running.
+release timing of its own. Hold ``rst_n`` low for at least 16 ``clk`` cycles, and for at
+least three ``reg_clk`` cycles as well when ``reg_clk`` runs below 35 MHz, and ``reg_rst_n``
+for at least 16 ``reg_clk`` cycles, with both clocks running.
 
 * At power-up we assert both. The core reset holds the register side in reset as well,
   from the third ``reg_clk`` edge after ``rst_n`` falls until after it rises, so the order of

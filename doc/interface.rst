@@ -45,7 +45,8 @@ Top ports
      - in
      - 1
      -
-     - register port clock, 100 MHz, asynchronous to ``clk``
+     - register port clock, any frequency up to 100 MHz, at any phase against
+       ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -629,7 +630,8 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. Both clocks must
-run during any reset. ``rst_n`` is held low for at least 16 ``clk`` cycles and
+run during any reset. ``rst_n`` is held low for at least 16 ``clk`` cycles, and also
+for at least three ``reg_clk`` cycles when ``reg_clk`` runs below 35 MHz, and
 ``reg_rst_n`` for at least 16 ``reg_clk`` cycles. The ``clk`` outputs reach the values
 below within that time. ``reg_ack`` reaches 0 at the third ``reg_clk`` edge after
 ``rst_n`` falls, since the core reset passes two retiming ``reg_clk`` flops first,
