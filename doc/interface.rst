@@ -342,11 +342,28 @@ Register bus inside the top
 
 The top drives ``cfg_valid`` as a one-cycle pulse with ``cfg_write``, ``cfg_table``,
 ``cfg_index`` and ``cfg_wdata`` valid in that cycle, and sends no second
-``cfg_valid`` to a partition before that partition's ``cfg_done``. ``cfg_done``
-comes any number of cycles later, since a table access waits for the lookup to be
-free, with ``cfg_rdata`` in the same cycle. A broadcast table write pulses
-``cfg_valid`` at all eight partitions in one cycle and completes when all eight
-``cfg_done`` pulses have been seen. ``cfg_restart`` is pulsed only while
+``cfg_valid`` to a partition before that partition's ``cfg_done``. ``cfg_done`` is a
+one-cycle pulse a fixed number of partition clock edges after the edge at which the
+partition samples ``cfg_valid``, with ``cfg_rdata`` in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``cfg_done`` high from
+   * - ``PORT_STATUS`` read or write
+     - the first edge after the sampling edge
+   * - table write, own or broadcast
+     - the second edge
+   * - table read
+     - the third edge
+
+A table access takes the tables at once, whatever the lookup is doing, so the counts
+hold while the port is stalled. They also hold while the partition's clock gate is
+closed, since the ``cfg_*`` pin registers run on the ungated clock and open the gate
+for the next edge. A broadcast table write pulses ``cfg_valid`` at all eight
+partitions in one cycle and completes when all eight ``cfg_done`` pulses have been
+seen. ``cfg_restart`` is pulsed only while
 ``cfg_pause`` is high and the partition is idle. A ``cfg_valid`` or ``cfg_restart``
 that arrives while the partition's clock gate is closed is not lost.
 
@@ -578,9 +595,11 @@ Where requests meet
      - The write is applied between two records of that port, so no record sees a
        mix of old and new rows. Records accepted before the write reaches the
        partition use the old or the new row (order free). Records accepted after
-       ``reg_ack`` use the new row. ``rxP_ready`` may drop for the cycles the table
-       is busy. A broadcast write follows the same rule on each port, and the ports
-       may switch at different records. A table read takes the table the same way.
+       ``reg_ack`` use the new row. ``rxP_ready`` may drop for the cycle the table
+       is busy. The write takes the table at once, also while the port is stalled
+       by ``txP_ready``. A broadcast write follows the same rule on each port, and
+       the ports may switch at different records. A table read takes the table the
+       same way.
    * - A register read of the active context's counter during traffic
      - Returns the value the counter held at some cycle between the request and
        the acknowledge. Reads are served from the counter RAM, which follows every

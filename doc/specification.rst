@@ -328,11 +328,22 @@ command.
 Table access during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A table write is applied between two records of its port, so no record sees a mix
-of old and new rows. Records accepted before the write reaches the partition may
-use either row, and records accepted after ``reg_ack`` use the new one. The port
-holds ``rx_ready`` low for the cycles the table is busy. A table read takes the
-table in the same way, and a broadcast write follows the rule on every port.
+A table access (read, write or broadcast write) takes the tables in the first cycle
+that the partition's register logic requests them, whatever the lookup is doing. No
+record starts while the request is up, and the port holds ``rx_ready`` low for it.
+
+A record that has made its first read and waits for its second, as it does while
+the entries register is full behind a stalled egress, gives the tables up for that
+cycle. In the next cycle it repeats its first read from its held row addresses and
+then makes its second read, so both halves come from the table as it stands after
+the access. The access thus falls between two records, and no record sees a mix of
+old and new rows. Records accepted before a write reaches the partition may use
+either row, and records accepted after ``reg_ack`` use the new one. A broadcast
+write follows the rule on every port.
+
+Since the access never waits for the lookup, ``cfg_done`` follows ``cfg_valid`` by a
+fixed count of partition clock edges, also while the port is stalled (see
+Chimbote-A2A interface, section Register bus inside the top).
 
 Timeouts against late reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +362,8 @@ With ``tx_ready`` low the beat buffers stay loaded, decided regions wait for the
 buffer, and open regions keep filling. Once a token's ranks can no longer be placed,
 the port holds ``rx_ready`` low. Nothing in flight is dropped, and the partition
 stays busy, so the root clock gate stays open. Register accesses other than context
-commands complete while the port is stalled.
+commands complete while the port is stalled, table accesses in the same number of
+cycles as on a running port.
 
 Idle
 ~~~~
