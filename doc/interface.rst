@@ -313,7 +313,8 @@ its data before the transfer, and the receiver may raise or drop ready at any ed
   consecutive edges, and every record offered while it is high is taken. Over any long interval
   a port accepts at most one record every second cycle. With every ``txP_ready``
   high and no register traffic, it accepts exactly one record every second cycle
-  indefinitely.
+  indefinitely, within the limit that Chimbote-A2A specification, section
+  Throughput, gives.
 * ``rxP_ready`` is low while the core is in reset and until the counter sweep after
   it ends, during a pause (context command or idle close request), for the cycles a
   register access holds that port's table, and while the next token cannot reserve

@@ -148,8 +148,10 @@ Offset request
 region of that rank and bank (see Coalescing rounds). It then loads the request
 register ``alloc_req_valid``/``alloc_req_dest`` at the inner edge and enters the
 lanes with their bank and slot in an in-flight table, which holds them until base
-and prefixes return five edges later. The token index is a 16-bit count per port
-(see Token index).
+and prefixes return five edges later. A port issues at most one request every second
+cycle. All ranks of a token request together, except the last rank of a split token,
+which requests alone in the following cycle, the one that the port never uses for
+requests. The token index is a 16-bit count per port (see Token index).
 
 Offset allocator
 ~~~~~~~~~~~~~~~~
@@ -223,36 +225,50 @@ Coalescing rounds
 Each partition has four ``bank_ram`` macros of 128 words of 64 bits. Bank k holds
 one region per destination d, the four words at addresses 4d to 4d + 3, so a
 region holds eight descriptor slots, two per word. Slots are written as 32-bit
-halves under the write mask, and a bank takes at most one write per token because
-the ranks of one token get distinct banks. Every region keeps a reserved count, a
-written count and the age of the first descriptor of its current round. A region
-fills in rounds of at most eight slots.
+halves under the write mask, and a bank takes at most one write per cycle. Every
+region keeps a reserved count, a written count and the age of the first descriptor
+of its current round. A region fills in rounds of at most eight slots.
 
 * **Reservation.** Every kept rank gets a bank whose region for that rank has a
-  free slot in the round being reserved. The ranks of one token always get
-  distinct banks. Among the banks with a free slot a rank prefers the region with
-  the most reserved slots, ties going to the lower bank number, so a destination's
-  descriptors gather in one region at a time and regions fill. The search order
-  when ranks of one token compete for a bank is left to the RTL. It guarantees the
-  rules above, and that a token whose ranks cannot all be placed waits whole in
-  ``offset_request`` with ``rx_ready`` low, never split or dropped. The slot taken
-  is the region's reserved count before the reservation, so a round fills its
-  words in order.
+  free slot in the round being reserved. Among the banks with a free slot a rank
+  prefers the region with the most reserved slots, ties going to the lower bank
+  number, so a destination's descriptors gather in one region at a time and
+  regions fill. The ranks of a token take distinct banks whenever they can. The
+  search order when ranks of one token compete for a bank is left to the RTL. The
+  slot taken is the region's reserved count before the reservation, so a round
+  fills its words in order.
+* **Split token.** When the ranks cannot all take distinct banks but every valid
+  rank except the last valid one in merge order can, the token is split. Those
+  ranks request at the normal edge. The last rank requests alone one cycle later
+  and takes the lowest-numbered bank whose region for it has a free slot, which
+  may be a bank that another rank of the token took. Its descriptor lands one cycle
+  after the others, in that bank's free write cycle, so a bank can take two
+  descriptors of one token. The next token's lookup counts the set-aside rank's
+  reservation.
+* **Waiting token.** A token waits whole in ``offset_request`` with ``rx_ready``
+  low when some rank has no region with a free slot in any bank, or when the ranks
+  other than the last cannot take distinct banks, for example when two banks are
+  closed to three of its ranks. No token is dropped.
 * **Send decision.** A round ends when it is decided to send, at eight reserved
   slots or when the age of its first descriptor passes ``TIMEOUT``. The decision
-  closes the round. A reservation made after it belongs to the next round.
-* **Read.** A region is read once its written count equals its reserved count,
-  which is at most seven cycles after the decision because every reserved
-  descriptor lands seven edges after its request. A full region is read the cycle
-  after its last write, ahead of timed-out regions of the same bank. Only the
-  words that hold descriptors are read, so a round of n descriptors costs
-  ceil(n/2) reads.
+  closes the round. A reservation made after it belongs to the next round. The
+  timeout decision of a tick is skipped while a set-aside rank waits, so that its
+  reservation still joins the round it looked up. The regions that expired on that
+  tick are then decided at the next tick, 8 cycles later.
+* **Read.** A region is ready once it is decided and its written count equals its
+  reserved count, which is at most seven cycles after the decision because every
+  reserved descriptor lands seven edges after its request. A decided region takes
+  no reservation until its bank's single read stream starts it, so regions of one
+  bank decided close together queue there. Full regions go ahead of the bank's
+  timed-out ones, and a full region is read the cycle after its last write only
+  when its bank's read stream and beat buffer are free. Only the words that hold
+  descriptors are read, so a round of n descriptors costs ceil(n/2) reads.
 * **Next round.** A region accepts reservations for its next round only after its
   read has started into an empty beat buffer. The read then completes within four
   cycles, while a new descriptor lands no earlier than seven cycles after its
   request, so every word is read before it is written again. A region that is
   decided but not yet being read accepts no reservation, and the rank takes
-  another bank or the token waits.
+  another bank, or the token is split or waits.
 
 Egress
 ~~~~~~
@@ -323,7 +339,7 @@ order.
 Open regions are sent at their timeout, never early, so with ``tx_ready`` high step
 3 can take about ``TIMEOUT`` + 64 cycles. Under backpressure it lasts as long as the
 fabric holds the beats. With ``tx_ready`` high, tokens stall only during such a
-command.
+command or in the waiting case of Coalescing rounds.
 
 Table access during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,14 +525,17 @@ takes each resource in turn.
   second cycle.
 * **Allocator.** It takes all eight ports' requests in every cycle and updates all
   32 counters at once, so it never stalls a port.
-* **Bank writes.** A token writes each bank at most once, since its ranks get
-  distinct banks. With one token every second cycle a bank takes at most one write
-  every second cycle against a write port of one per cycle.
+* **Bank writes.** The ranks of a token write together, one per bank, and the
+  set-aside rank of a split token writes one cycle later, possibly to a bank that
+  another rank of the token wrote. With one token every second cycle a bank thus
+  takes at most one write per cycle, which its write port allows.
 * **Bank reads and egress.** A port makes at most four descriptors every second
   cycle, two per cycle. The egress sends one beat per cycle, which the four banks
   take in round-robin order, so each bank's share is 0.25 beats per cycle and its
   beats must average at least two descriptors. A read stream needs at most one read per
-  descriptor, at most 0.5 reads per cycle, so the read port itself never limits.
+  descriptor. A bank takes one descriptor per token, two only when a set-aside rank
+  joins it, so in the usual case its stream needs at most 0.5 reads per cycle and the
+  read port does not limit.
   Full beats carry eight descriptors, so the risk is timed-out beats. With random
   destinations a destination receives about one descriptor every 16 cycles. At a
   ``TIMEOUT`` of 32 a timed-out region holds about 1.5 descriptors, which needs 0.33
@@ -525,11 +544,20 @@ takes each resource in turn.
   ``TIMEOUT`` is therefore floored at 128 at 32 destinations, and a write below 128
   stores 128.
 * **Reservation.** Preferring the fullest region keeps each destination in one
-  region at a time, full regions are read the cycle after their last write, and a
-  region reopens as soon as its read starts. So a rank finds a free slot whenever
-  the beat buffers drain, which they do with ``tx_ready`` high.
+  region at a time, and a region reopens as soon as its read starts. A decided
+  region waits for its bank's single read stream, though, and regions of one bank
+  decided close together queue there, so a token can find some of its ranks' regions
+  closed. Its ranks must also take distinct banks. A token whose ranks cannot all
+  take distinct banks is split, as long as every rank but the last can, and loses
+  no cycle, since the set-aside rank requests in the cycle the port leaves free.
 
-The bench measures the claim in three runs at full rate. It has not been run yet.
+The claim has one limit. A token still waits, and the port stalls, when some rank
+has no region with a free slot in any bank, or when the ranks other than the last
+cannot take distinct banks. Nothing in the design rules that case out at full rate.
+No bench run has reached it, and the claim holds only as long as traffic does not.
+
+The bench measures the claim in the runs ``test=workload``, ``test=single_destination``
+and ``test=four_destinations``.
 
 Budgets
 -------
