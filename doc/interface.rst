@@ -334,7 +334,7 @@ after a read, and its value outside that window is not specified.
 
 An ordinary access completes within 100 ``reg_clk`` cycles. A context command
 waits for every port to drain, including open regions that must first reach their
-timeout, so with every ``txP_ready`` high it takes up to about ``TIMEOUT`` + 64
+timeout, so with every ``txP_ready`` high it takes up to about ``TIMEOUT`` + 310
 ``clk`` cycles longer. Under backpressure it waits as long as the fabric holds the
 beats. Open regions are never sent early for a command.
 
@@ -574,9 +574,12 @@ These are the rules a scoreboard checks.
 * The token index counts accepted records per port from 0, modulo 2^16, including
   records that make no descriptor. It returns to 0 after a core reset and after
   every applied context command.
-* With ``txP_ready`` high, a lone descriptor reaches ``txP_valid`` no earlier than
-  ``TIMEOUT`` and no later than ``TIMEOUT`` + 64 ``clk`` cycles after its record was
-  accepted. Timed-out beats carry 1 to 8 descriptors.
+* A descriptor is lone when it is alone in its beat or is the first descriptor of a
+  round that times out. With ``txP_ready`` high from the acceptance of its record
+  until its beat is taken, a lone descriptor reaches ``txP_valid`` no earlier than
+  ``TIMEOUT`` and no later than ``TIMEOUT`` + 293 ``clk`` cycles after the acceptance.
+  Chimbote-A2A specification, section Egress, derives the bound and names the
+  traffic that it does not cover. Timed-out beats carry 1 to 8 descriptors.
 * The order of beats, and of descriptors inside a beat, is free.
 
 Where requests meet

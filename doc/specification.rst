@@ -283,11 +283,74 @@ sends up to one beat per cycle. Registering ``tx_ready`` first would repeat beat
 
 A beat carries one to eight descriptors of one destination and one context,
 packed from descriptor 0. The order of beats, and of descriptors inside a beat, is
-free, since the offset gives each descriptor its place. With ``tx_ready`` high, a
-lone descriptor reaches ``tx_valid`` no earlier than ``TIMEOUT`` cycles and no later
-than ``TIMEOUT`` + 64 cycles after its record was accepted. The 64 cycles cover the
-seven-cycle landing, the wait for the bank's beat buffer behind full regions and
-the round-robin.
+free, since the offset gives each descriptor its place.
+
+A bank whose read stream and beat buffer are free starts the read of one ready
+region. It takes full regions first and then timed-out ones, and within each group
+it searches in destination order from a pointer, the destination after the last
+region it read. Both groups share the pointer, so the read of a full region moves it
+too, and a timed-out region can be passed by regions of its bank that became ready
+after it. A region of w words holds its bank for w + 1 cycles when its beat leaves
+at once, and for up to three more while the round robin serves the other three
+banks, so for at most 8 cycles.
+
+A descriptor is lone when it is alone in its beat or is the first descriptor of a
+round that times out. With ``tx_ready`` high from the acceptance of its record until
+its beat is taken, a lone descriptor reaches ``tx_valid`` no earlier than
+``TIMEOUT`` and no later than ``TIMEOUT`` + 293 cycles after its record was
+accepted. The table adds up the most that each step can take, in edges from the
+accepting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges at most
+     - Reason
+   * - reservation in the region state
+     - 9
+     - fixed pipeline (see Verification)
+   * - table access between the record's two reads
+     - 2
+     - the repeated first read (see Table access during traffic)
+   * - set-aside rank of a split token
+     - 1
+     - requests one cycle late (see Coalescing rounds)
+   * - record taken on its partition gate's last edge
+     - 1
+     - the partition misses one edge (see Verification)
+   * - expiry after the reservation
+     - 8 x floor(``TIMEOUT`` / 8) + 8
+     - age ticks (see Verification)
+   * - send decision after the expiry
+     - 2
+     - decision trails the expiry
+   * - decision skipped for a set-aside rank
+     - 8
+     - one tick (see Coalescing rounds)
+   * - landing of the round's other descriptors
+     - 7
+     - offset latency
+   * - the bank's 31 other regions read first
+     - 31 x 8 = 248
+     - four reads, the pick and three round-robin cycles each
+   * - own read and pick
+     - 7
+     - four reads and three round-robin cycles
+   * - total
+     - 8 x floor(``TIMEOUT`` / 8) + 293
+     -
+
+A descriptor alone in its beat has no landing to wait for and one read, so it
+reaches ``tx_valid`` within 8 x floor(``TIMEOUT`` / 8) + 283 edges. A backlog that a
+stall of ``tx_ready`` leaves in the bank lies within the 31 regions of the count, so
+``tx_ready`` need be high only from the acceptance on.
+
+The count gives each of the bank's other 31 regions one read ahead of the
+descriptor, the read under way at the decision included. The bound therefore does
+not cover traffic that fills one of those regions again, or times one out again,
+while the descriptor waits, nor a token of the port that waits for its banks between
+the acceptance and the reservation (the limit under Throughput).
 
 Register port
 ~~~~~~~~~~~~~
@@ -337,7 +400,8 @@ order.
 #. ``reg_ack`` rises.
 
 Open regions are sent at their timeout, never early, so with ``tx_ready`` high step
-3 can take about ``TIMEOUT`` + 64 cycles. Under backpressure it lasts as long as the
+3 can take about ``TIMEOUT`` + 300 cycles, the bound of Egress for a record accepted
+just before the pause. Under backpressure it lasts as long as the
 fabric holds the beats. With ``tx_ready`` high, tokens stall only during such a
 command or in the waiting case of Coalescing rounds.
 
@@ -805,18 +869,19 @@ The scoreboard checks that every (token, kept rank) pair yields exactly one
 descriptor, and that per context and destination the offsets are exactly 0 to N - 1,
 each once.
 
-A lone descriptor must leave between ``TIMEOUT`` and ``TIMEOUT`` + 64 cycles after its
-record was accepted, as Egress states. We hold an isolated lone descriptor, one that is
-alone in its partition from acceptance until its beat is taken, to a much tighter window,
-derived here from the pipeline.
+A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 293
+cycles after its record was accepted, under the conditions that Egress states. We hold
+an isolated lone descriptor, one that is alone in its partition from acceptance until its
+beat is taken, to a much tighter window, derived here from the pipeline.
 
 A region's age counts in ticks of 8 cycles, so ``TIMEOUT`` bits 2 to 0 are not used.
 With its first reservation the region stores the tick at which the round expires, which
 is floor(``TIMEOUT`` / 8) ticks after the first tick following the edge that takes the
 reservation. The round therefore expires 8 x floor(``TIMEOUT`` / 8) + 1 to
 8 x floor(``TIMEOUT`` / 8) + 8 edges after that edge, depending only on where the
-reservation falls in the tick. An isolated descriptor waits for no landing, full region
-or round-robin, so every other stage takes a fixed number of edges. The table counts
+reservation falls in the tick. An isolated descriptor with no table access during its
+lookup waits for no landing, other region, set-aside rank or round-robin, so every other
+stage takes a fixed number of edges. The table counts
 them with ``tx_ready`` high, from the edge that accepts the record (edge 0) and from the
 edge at which the round expires (edge X).
 
