@@ -294,9 +294,9 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register side. Both are active low and
 asynchronous on assertion, and each is synchronized inside the block, so the switch needs no
-release timing of its own. Hold ``rst_n`` low for at least 16 ``clk`` cycles, and for at
-least three ``reg_clk`` cycles as well when ``reg_clk`` runs below 35 MHz, and ``reg_rst_n``
-for at least 16 ``reg_clk`` cycles, with both clocks running.
+release timing of its own. Hold ``rst_n`` low for at least 16 ``clk`` cycles, and for three
+``reg_clk`` cycles as well when ``reg_clk`` runs below 35 MHz. Hold ``reg_rst_n`` low for at
+least 16 ``reg_clk`` cycles. Both clocks must run during either reset.
 
 * At power-up we assert both. The core reset holds the register side in reset as well,
   from the third ``reg_clk`` edge after ``rst_n`` falls until after it rises, so the order of

@@ -310,11 +310,11 @@ edge where valid and ready are both high. The sender never drops valid or change
 its data before the transfer, and the receiver may raise or drop ready at any edge.
 
 * On ``rxP`` the bench is the sender. ``rxP_ready`` is never high at two
-  consecutive edges, and every record offered while it is high is taken. Over any long interval
-  a port accepts at most one record every second cycle. With every ``txP_ready``
-  high and no register traffic, it accepts exactly one record every second cycle
-  indefinitely, within the limit that Chimbote-A2A specification, section
-  Throughput, gives.
+  consecutive edges, and every record offered while it is high is taken. Over any
+  long interval a port accepts at most one record every second cycle. With every
+  ``txP_ready`` high and no register traffic, it accepts exactly one record every
+  second cycle indefinitely, within the limit that Chimbote-A2A specification,
+  section Throughput, gives.
 * ``rxP_ready`` is low while the core is in reset and until the counter sweep after
   it ends, during a pause (context command or idle close request), for the cycles a
   register access holds that port's table, and while the next token cannot reserve
@@ -364,8 +364,8 @@ hold while the port is stalled. They also hold while the partition's clock gate 
 closed, since the ``cfg_*`` pin registers run on the ungated clock and open the gate
 for the next edge. A broadcast table write pulses ``cfg_valid`` at all eight
 partitions in one cycle and completes when all eight ``cfg_done`` pulses have been
-seen. ``cfg_restart`` is pulsed only while
-``cfg_pause`` is high and the partition is idle. A ``cfg_valid`` or ``cfg_restart``
+seen. ``cfg_restart`` is pulsed only while ``cfg_pause`` is high and the partition is
+idle. A ``cfg_valid`` or ``cfg_restart``
 that arrives while the partition's clock gate is closed is not lost.
 
 Offset path at the partition pins
@@ -653,9 +653,9 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. Both clocks must
-run during any reset. ``rst_n`` is held low for at least 16 ``clk`` cycles, and also
-for at least three ``reg_clk`` cycles when ``reg_clk`` runs below 35 MHz, and
-``reg_rst_n`` for at least 16 ``reg_clk`` cycles. The ``clk`` outputs reach the values
+run during any reset. ``rst_n`` is held low for at least 16 ``clk`` cycles, and for
+three ``reg_clk`` cycles as well when ``reg_clk`` runs below 35 MHz. ``reg_rst_n`` is
+held low for at least 16 ``reg_clk`` cycles. The ``clk`` outputs reach the values
 below within that time. ``reg_ack`` reaches 0 at the third ``reg_clk`` edge after
 ``rst_n`` falls, since the core reset passes two retiming ``reg_clk`` flops first,
 which at 100 MHz can take up to 30 ns. Records and beats in flight when ``rst_n``

@@ -290,9 +290,9 @@ region. It takes full regions first and then timed-out ones, and within each gro
 it searches in destination order from a pointer, the destination after the last
 region it read. Both groups share the pointer, so the read of a full region moves it
 too, and a timed-out region can be passed by regions of its bank that became ready
-after it. A region of w words holds its bank for w + 1 cycles when its beat leaves
-at once, and for up to three more while the round robin serves the other three
-banks, so for at most 8 cycles.
+after it. A region of w words holds its bank for w + 1 cycles when its beat goes to
+the egress registers at once, and for up to three more while the round robin serves
+the other three banks, so for at most 8 cycles.
 
 A descriptor is lone when it is alone in its beat or is the first descriptor of a
 round that times out. With ``tx_ready`` high from the acceptance of its record until
@@ -401,9 +401,9 @@ order.
 
 Open regions are sent at their timeout, never early, so with ``tx_ready`` high step
 3 can take about ``TIMEOUT`` + 300 cycles, the bound of Egress for a record accepted
-just before the pause. Under backpressure it lasts as long as the
-fabric holds the beats. With ``tx_ready`` high, tokens stall only during such a
-command or in the waiting case of Coalescing rounds.
+just before the pause. Under backpressure it lasts as long as the fabric holds the
+beats. With ``tx_ready`` high, tokens stall only during such a command or in the
+waiting case of Coalescing rounds.
 
 Table access during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,11 +596,11 @@ takes each resource in turn.
 * **Bank reads and egress.** A port makes at most four descriptors every second
   cycle, two per cycle. The egress sends one beat per cycle, which the four banks
   take in round-robin order, so each bank's share is 0.25 beats per cycle and its
-  beats must average at least two descriptors. A read stream needs at most one read per
-  descriptor. A bank takes one descriptor per token, two only when a set-aside rank
-  joins it, so in the usual case its stream needs at most 0.5 reads per cycle and the
-  read port does not limit.
-  Full beats carry eight descriptors, so the risk is timed-out beats. With random
+  beats must average at least two descriptors. A read stream needs at most one read
+  per descriptor. A bank takes one descriptor per token, two only when a set-aside
+  rank joins it, so in the usual case its stream needs at most 0.5 reads per cycle
+  and the read port does not limit. Full beats carry eight descriptors, so the risk
+  is timed-out beats. With random
   destinations a destination receives about one descriptor every 16 cycles. At a
   ``TIMEOUT`` of 32 a timed-out region holds about 1.5 descriptors, which needs 0.33
   beats per cycle per bank against the 0.25 share. At 128 the same region would
@@ -881,9 +881,9 @@ reservation. The round therefore expires 8 x floor(``TIMEOUT`` / 8) + 1 to
 8 x floor(``TIMEOUT`` / 8) + 8 edges after that edge, depending only on where the
 reservation falls in the tick. An isolated descriptor with no table access during its
 lookup waits for no landing, other region, set-aside rank or round-robin, so every other
-stage takes a fixed number of edges. The table counts
-them with ``tx_ready`` high, from the edge that accepts the record (edge 0) and from the
-edge at which the round expires (edge X).
+stage takes a fixed number of edges. The table counts them with ``tx_ready`` high, from
+the edge that accepts the record (edge 0) and from the edge at which the round expires
+(edge X).
 
 .. list-table::
    :header-rows: 1
@@ -1000,8 +1000,9 @@ one cycle off, puts its partition out of step.
 Whether the root clock gate closes shows at the ports only in the wake-up times given under
 Idle. ``test=idle`` checks both waits exactly, acceptance at the fifth edge for a record
 after the root gate has closed and at the third for a record on a quiet port beside busy
-ones. A root gate that never closes gives the third edge in the first case. A gate held open at its cell, with its
-enable logic and the pause working, gives the same waits as a good one and is seen only
+ones. A root gate that never closes gives the third edge in the first case. A gate held
+open at its cell, with its enable logic and the pause working, gives the same waits as a
+good one and is seen only
 by a probe of the root gate wrapper (``u_root_clock.u_root_gate``), built only by hand
 with ``+define+ROOT_GATE_PROBE``. The probe checks the gate's enable against Idle and
 Resets (open during the core reset and for the reset pipeline and counter sweep
