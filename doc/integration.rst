@@ -351,7 +351,7 @@ Steps 4 and 5 are context commands. Each pauses every port (``rxP_ready`` low), 
 records already accepted finish under the old context, waits until every partition and the
 allocator are idle, applies the command, returns every port's token index to 0, releases the
 pause and then raises ``reg_ack``. Open regions are sent at their timeout and never early, so
-with every ``txP_ready`` high a command takes up to about ``TIMEOUT`` + 310 ``clk`` cycles
+with every ``txP_ready`` high a command takes up to about ``TIMEOUT`` + 300 ``clk`` cycles
 longer than an ordinary access, and under backpressure as long as the fabric holds the
 beats. A table write during traffic is applied between two records of its port, and records
 accepted after its ``reg_ack`` use the new row.

@@ -221,7 +221,8 @@ pins are on ``clk``.
      - 4
      - inner
      - request lane k valid, lanes are the token's kept ranks in merge order,
-       packed from lane 0
+       packed from lane 0; the set-aside rank of a split token requests alone on
+       its own lane one cycle later
    * - ``alloc_req_dest``
      - out
      - 20
@@ -334,7 +335,7 @@ after a read, and its value outside that window is not specified.
 
 An ordinary access completes within 100 ``reg_clk`` cycles. A context command
 waits for every port to drain, including open regions that must first reach their
-timeout, so with every ``txP_ready`` high it takes up to about ``TIMEOUT`` + 310
+timeout, so with every ``txP_ready`` high it takes up to about ``TIMEOUT`` + 300
 ``clk`` cycles longer. Under backpressure it waits as long as the fabric holds the
 beats. Open regions are never sent early for a command.
 
@@ -365,8 +366,7 @@ closed, since the ``cfg_*`` pin registers run on the ungated clock and open the 
 for the next edge. A broadcast table write pulses ``cfg_valid`` at all eight
 partitions in one cycle and completes when all eight ``cfg_done`` pulses have been
 seen. ``cfg_restart`` is pulsed only while ``cfg_pause`` is high and the partition is
-idle. A ``cfg_valid`` or ``cfg_restart``
-that arrives while the partition's clock gate is closed is not lost.
+idle.
 
 Offset path at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,7 +577,7 @@ These are the rules a scoreboard checks.
 * A descriptor is lone when it is alone in its beat or is the first descriptor of a
   round that times out. With ``txP_ready`` high from the acceptance of its record
   until its beat is taken, a lone descriptor reaches ``txP_valid`` no earlier than
-  ``TIMEOUT`` and no later than ``TIMEOUT`` + 293 ``clk`` cycles after the acceptance.
+  ``TIMEOUT`` and no later than ``TIMEOUT`` + 286 ``clk`` cycles after the acceptance.
   Chimbote-A2A specification, section Egress, derives the bound and names the
   traffic that it does not cover. Timed-out beats carry 1 to 8 descriptors.
 * The order of beats, and of descriptors inside a beat, is free.

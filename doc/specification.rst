@@ -148,10 +148,10 @@ Offset request
 region of that rank and bank (see Coalescing rounds). It then loads the request
 register ``alloc_req_valid``/``alloc_req_dest`` at the inner edge and enters the
 lanes with their bank and slot in an in-flight table, which holds them until base
-and prefixes return five edges later. A port issues at most one request every second
-cycle. All ranks of a token request together, except the last rank of a split token,
-which requests alone in the following cycle, the one that the port never uses for
-requests. The token index is a 16-bit count per port (see Token index).
+and prefixes return five edges later. A port starts one token's request at most
+every second cycle. All ranks of a token request together, except the last rank of
+a split token, which requests alone in the following cycle on its own lane. The
+token index is a 16-bit count per port (see Token index).
 
 Offset allocator
 ~~~~~~~~~~~~~~~~
@@ -251,10 +251,10 @@ of its current round. A region fills in rounds of at most eight slots.
   closed to three of its ranks. No token is dropped.
 * **Send decision.** A round ends when it is decided to send, at eight reserved
   slots or when the age of its first descriptor passes ``TIMEOUT``. The decision
-  closes the round. A reservation made after it belongs to the next round. The
-  timeout decision of a tick is skipped while a set-aside rank waits, so that its
-  reservation still joins the round it looked up. The regions that expired on that
-  tick are then decided at the next tick, 8 cycles later.
+  closes the round. A reservation made after it belongs to the next round. A
+  timeout decision that falls due while a set-aside rank waits is taken one cycle
+  later, so that the rank's reservation still joins the round it looked up. Set-aside
+  ranks never wait in two consecutive cycles, so the decision is never put off twice.
 * **Read.** A region is ready once it is decided and its written count equals its
   reserved count, which is at most seven cycles after the decision because every
   reserved descriptor lands seven edges after its request. A decided region takes
@@ -297,7 +297,7 @@ the other three banks, so for at most 8 cycles.
 A descriptor is lone when it is alone in its beat or is the first descriptor of a
 round that times out. With ``tx_ready`` high from the acceptance of its record until
 its beat is taken, a lone descriptor reaches ``tx_valid`` no earlier than
-``TIMEOUT`` and no later than ``TIMEOUT`` + 293 cycles after its record was
+``TIMEOUT`` and no later than ``TIMEOUT`` + 286 cycles after its record was
 accepted. The table adds up the most that each step can take, in edges from the
 accepting edge.
 
@@ -325,9 +325,9 @@ accepting edge.
    * - send decision after the expiry
      - 2
      - decision trails the expiry
-   * - decision skipped for a set-aside rank
-     - 8
-     - one tick (see Coalescing rounds)
+   * - decision put off for a set-aside rank
+     - 1
+     - one cycle (see Coalescing rounds)
    * - landing of the round's other descriptors
      - 7
      - offset latency
@@ -338,11 +338,11 @@ accepting edge.
      - 7
      - four reads and three round-robin cycles
    * - total
-     - 8 x floor(``TIMEOUT`` / 8) + 293
+     - 8 x floor(``TIMEOUT`` / 8) + 286
      -
 
 A descriptor alone in its beat has no landing to wait for and one read, so it
-reaches ``tx_valid`` within 8 x floor(``TIMEOUT`` / 8) + 283 edges. A backlog that a
+reaches ``tx_valid`` within 8 x floor(``TIMEOUT`` / 8) + 276 edges. A backlog that a
 stall of ``tx_ready`` leaves in the bank lies within the 31 regions of the count, so
 ``tx_ready`` need be high only from the acceptance on.
 
@@ -869,7 +869,7 @@ The scoreboard checks that every (token, kept rank) pair yields exactly one
 descriptor, and that per context and destination the offsets are exactly 0 to N - 1,
 each once.
 
-A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 293
+A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 286
 cycles after its record was accepted, under the conditions that Egress states. We hold
 an isolated lone descriptor, one that is alone in its partition from acceptance until its
 beat is taken, to a much tighter window, derived here from the pipeline.
