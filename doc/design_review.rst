@@ -5,8 +5,11 @@ The plan was reviewed twice before design work, each time by readers who had no
 part in it and got only the requirements and the plan. The first review (DR-1 to
 DR-12) worked concrete cases through the plan, recomputed its budgets and reported
 only faults it could show. The second set of cases (R2-1 to R2-6) was found by
-reading the revised plan, without running anything. Every fix below is part of
-Chimbote-A2A specification.
+reading the revised plan, without running anything. Two faults seen at the top's
+ports after the RTL freeze (R3-1 and R3-2) changed the architecture, and their fixes
+were reviewed in the same way by a reader with only the requirements and the plan,
+who found R3-3 with a cycle model. Every fix below is part of Chimbote-A2A
+specification.
 
 Severity high means a requirement or target is missed or the function is wrong.
 Medium means likely rework.
@@ -183,6 +186,36 @@ Medium means likely rework.
      - The index advances by one per accepted record, and returns to 0 after a
        core reset and after every context command.
      - ``test=errors``, ``test=context``
+   * - R3-1
+     - A table access was granted only while no record sat between its two reads,
+       and a record waits there while the entries register is full. With
+       ``tx1_ready`` low a read of ``TABLE[1][r]`` waited 2,227 ``reg_clk`` cycles
+       for the fabric, and the register port took no other access meanwhile.
+     - high
+     - The access takes the tables at once. A record caught between its reads
+       repeats its first read from held row addresses before its second, so both
+       halves come from one version of the table.
+     - ``test=table_race`` (read, write and broadcast at a stalled port)
+   * - R3-2
+     - Sixteen full bank-0 regions queued behind bank 0's single read stream, and a
+       token of ranks 20 to 23 found bank 0 closed to all four, so no assignment to
+       four distinct banks existed. The port took its next record 37 cycles late
+       with every ``txP_ready`` high.
+     - high
+     - A token whose ranks other than the last can take distinct banks is split.
+       The last rank requests alone in the port's free cycle and may share a bank,
+       since its descriptor lands one cycle later.
+     - ``test=four_destinations`` (each record two cycles after the one before)
+   * - R3-3
+     - The first fix skipped a tick's send decision while a set-aside rank waited.
+       Tokens of four ranks whose bank-0 regions had expired all split, one
+       set-aside rank waited at every decision cycle, and 51 decisions in a row
+       were skipped, so seed descriptors left 558 cycles after acceptance against a
+       bound of 192.
+     - high
+     - A decision due while a set-aside rank waits is taken one cycle later. Set-aside
+       ranks never wait in two consecutive cycles, so it is never put off twice.
+     - the reviewer's cycle model; no bench run yet
 
 The first review also checked these and found them sound: the macro areas (1,475
 and 1,873 um2), the register map without overlaps, the seven-edge offset latency,
