@@ -863,11 +863,26 @@ partition where it stands, through the top. Its runs are these.
    * - ``test=register_map``
      - every register, reset values, unmapped addresses, the ``TIMEOUT`` floor
    * - ``test=table_race``
-     - table writes against lookups on the same port
+     - table writes against lookups on the same port, and table accesses to a port
+       stalled by backpressure
 
 The scoreboard checks that every (token, kept rank) pair yields exactly one
 descriptor, and that per context and destination the offsets are exactly 0 to N - 1,
 each once.
+
+``test=table_race`` begins with table accesses to a port stalled by backpressure. With
+``tx1_ready`` held low, port 1 is offered records whose eight experts all name one
+destination, and it stops taking them after about 80, once its regions, beat buffers
+and pipeline are full. One record has then made its first table read and waits for its
+second. Three hundred cycles later we read ``TABLE[1][r]``, and in two more rounds from
+idle we write ``TABLE[1][r]`` and ``TABLE_BROADCAST[r]``. Each access must be
+acknowledged within the ordinary limit of Chimbote-A2A interface while ``tx1_ready``
+stays low (Backpressure). The read must return the row, and the writes must follow
+Table access during traffic. The new row names another rank for every expert it holds,
+so a record that mixed the two rows would send descriptors to both ranks, and the
+scoreboard names such a record. When ``reg_ack`` does not come in time, the bench raises
+``tx1_ready`` so that the run can go on, and prints how many ``reg_clk`` cycles later the
+acknowledge came.
 
 A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 286
 cycles after its record was accepted, under the conditions that Egress states. We hold

@@ -59,8 +59,9 @@ module chimbote_a2a_tb;
 
   typedef enum int {OFFER_NONE, OFFER_CONTINUOUS, OFFER_ONE} offer_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
-  typedef enum int {PATTERN_RANDOM, PATTERN_FOUR, PATTERN_AVOID, PATTERN_RACE, PATTERN_ERRORS, PATTERN_ROW} pattern_t;
-  typedef enum int {TABLE_RANDOM, TABLE_SINGLE, TABLE_FOUR, TABLE_ERRORS, TABLE_ROW_RANK} table_kind_t;
+  typedef enum int {PATTERN_RANDOM, PATTERN_FOUR, PATTERN_AVOID, PATTERN_RACE, PATTERN_ERRORS, PATTERN_ROW,
+                    PATTERN_EXPERT} pattern_t;
+  typedef enum int {TABLE_RANDOM, TABLE_SINGLE, TABLE_FOUR, TABLE_ERRORS, TABLE_ROW_RANK, TABLE_EXPERT_RANK} table_kind_t;
   typedef enum int {ACK_NONE, ACK_CONTEXT_COMMAND, ACK_RACE_WRITE} ack_action_t;
   typedef enum int {FALL_MID_CYCLE, FALL_BEFORE_CLK, FALL_BEFORE_REG_CLK} reset_fall_t;
 
@@ -256,6 +257,15 @@ module chimbote_a2a_tb;
     return {entry(1, rank), entry(1, rank), entry(1, rank), entry(1, rank)};
   endfunction
 
+  // Entry j of the row names rank 4 x row + j + shift, so with no shift expert x maps to rank x
+  function automatic logic [27:0] expert_row(input int row_number, input int shift);
+    logic [27:0] row;
+    for (int j = 0; j < 4; j++) begin
+      row[7*j +: 7] = entry(1, (4 * row_number + j + shift) % DESTINATIONS);
+    end
+    return row;
+  endfunction
+
   function automatic logic [27:0] random_row(input int first_rank, input int rank_span);
     logic [27:0] row;
     for (int j = 0; j < 4; j++) begin
@@ -289,6 +299,8 @@ module chimbote_a2a_tb;
       TABLE_ERRORS: return error_row(row_number);
       TABLE_ROW_RANK: return (row_number < DESTINATIONS) ? uniform_row(row_number)
                                                          : random_row(0, DESTINATIONS);
+      TABLE_EXPERT_RANK: return (row_number < DESTINATIONS / 4) ? expert_row(row_number, 0)
+                                                                : random_row(0, DESTINATIONS);
       default: return random_row(0, DESTINATIONS);
     endcase
   endfunction
@@ -333,6 +345,7 @@ module chimbote_a2a_tb;
 
   pattern_t pattern [PORTS];
   int pattern_row [PORTS];
+  logic [7:0] pattern_expert [PORTS];
   int avoid_row_first;
   int avoid_row_second;
 
@@ -363,6 +376,7 @@ module chimbote_a2a_tb;
       case (pattern[port])
         PATTERN_FOUR: experts[8*i +: 8] = {6'($urandom_range(63)), 2'(i)};
         PATTERN_ROW: experts[8*i +: 8] = {6'(pattern_row[port]), 2'($urandom_range(3))};
+        PATTERN_EXPERT: experts[8*i +: 8] = pattern_expert[port];
         PATTERN_AVOID: experts[8*i +: 8] = avoiding_expert();
         PATTERN_RACE: experts[8*i +: 8] = (kind < 5) ? {6'(pattern_row[port]), 2'($urandom_range(3))}
                                                      : avoiding_expert();
@@ -403,6 +417,7 @@ module chimbote_a2a_tb;
 
   // key {port, context, token, dest} -> 8 * record + 4 * choice + lane
   int expected [longint];
+  int other_row [longint];  // keys of the row version a racing record did not use -> record
   int outstanding;
 
   // offsets per counter epoch of a context: key {epoch, context, dest}
@@ -624,6 +639,9 @@ module chimbote_a2a_tb;
     lane = code % 4;
     if (record_choice[rec] < 0) begin
       record_choice[rec] = choice;
+      for (int other = 0; other < record_ranks[rec][1 - choice]; other++) begin
+        other_row[descriptor_key(port, context_number, token, record_rank[rec][1 - choice][other])] = rec;
+      end
       remove_keys(rec, 1 - choice);
       race_choices[choice]++;
     end
@@ -720,6 +738,9 @@ module chimbote_a2a_tb;
         end
       end else if (window_open) begin
         unplaced.push_back({3'(port), 6'(context_number), 16'(token), 5'(dest), 16'(offset)});
+      end else if (other_row.exists(descriptor_key(port, context_number, token, dest))) begin
+        fail($sformatf("port %0d token %0d sent dest %0d of the other version of row %0d, so it mixed old and new rows",
+                       port, token, dest, record_race_row[other_row[descriptor_key(port, context_number, token, dest)]]));
       end else begin
         fail($sformatf("port %0d unexpected descriptor token %0d offset %0d dest %0d context %0d",
                        port, token, offset, dest, context_number));
@@ -760,6 +781,8 @@ module chimbote_a2a_tb;
           reported++;
         end
       end
+      // token indexes start again at 0
+      other_row.delete();
       if (reset_context >= 0) begin
         epoch_of[reset_context] = next_epoch;
         next_epoch++;
@@ -848,6 +871,7 @@ module chimbote_a2a_tb;
       end
     end
     expected.delete();
+    other_row.delete();
     unplaced.delete();
     outstanding = 0;
     window_open = 1'b0;
@@ -2954,8 +2978,141 @@ module chimbote_a2a_tb;
     end
   endfunction
 
+  // TABLE ACCESS TO A STALLED PORT
+  // With tx_ready held low, records of one destination fill the port's regions, beat buffers and
+  // pipeline until rx_ready stays low, and one record waits between its two table reads. A table
+  // access must still complete within the ordinary limit (specification, Backpressure) and fall
+  // between two records. The new row names another rank in every entry, so a record that mixed
+  // the rows would make descriptors to both ranks.
+  localparam int STALL_PORT = 1;
+  localparam int STALL_QUIET_CYCLES = 300;  // from the port's last acceptance to the request
+  localparam int STALL_FILL_LIMIT = 2000;
+  localparam int STALL_RELEASE_CYCLES = 200;
+
+  typedef enum int {ACCESS_READ, ACCESS_WRITE, ACCESS_BROADCAST} table_access_t;
+
+  // The ordinary limit runs from reg_req; past it tx_ready rises so that the access can end
+  task automatic watch_stalled_access(input string name);
+    int waited;
+    int released;
+    wait (reg_req);
+    waited = 0;
+    while (!reg_ack && waited < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack) begin
+      $display("%s acknowledged after %0d reg_clk cycles with port %0d stalled", name, waited, STALL_PORT);
+      return;
+    end
+    fail($sformatf("%s not acknowledged within %0d reg_clk cycles while port %0d is stalled with tx%0d_ready low",
+                   name, ACCESS_LIMIT, STALL_PORT, STALL_PORT));
+    ready_mode[STALL_PORT] = READY_HIGH;
+    released = 0;
+    while (!reg_ack && released < ACCESS_LIMIT) begin
+      @(negedge reg_clk);
+      released++;
+    end
+    $display("%s acknowledged %0d reg_clk cycles after tx%0d_ready rose", name, released, STALL_PORT);
+  endtask
+
+  task automatic stalled_table_access(input table_access_t kind, input int dest);
+    int row_number;
+    logic [27:0] new_row;
+    logic [15:0] address;
+    logic [31:0] data;
+    string name;
+    int last_count;
+    int quiet;
+    int waited;
+    int taken;
+    row_number = dest / 4;
+    new_row = expert_row(row_number, DESTINATIONS / 2);
+    case (kind)
+      ACCESS_READ: name = $sformatf("read of TABLE[%0d][%0d]", STALL_PORT, row_number);
+      ACCESS_WRITE: name = $sformatf("write of TABLE[%0d][%0d]", STALL_PORT, row_number);
+      default: name = $sformatf("write of TABLE_BROADCAST[%0d]", row_number);
+    endcase
+    address = (kind == ACCESS_BROADCAST) ? ADDRESS_BROADCAST + 16'(row_number)
+                                         : ADDRESS_TABLE + 16'(256 * STALL_PORT + row_number);
+
+    // a write races every record that reads the row
+    if (kind != ACCESS_READ) begin
+      for (int port = 0; port < port_total; port++) begin
+        race_version[port] = 0;
+        race_versions[port] = 2;
+        race_value[port][0] = table_rows[port][row_number];
+        race_value[port][1] = new_row;
+      end
+      race_row[STALL_PORT] = row_number;
+    end
+
+    // port held until it stops taking records
+    set_ready(READY_HIGH);
+    ready_mode[STALL_PORT] = READY_LOW;
+    pattern[STALL_PORT] = PATTERN_EXPERT;
+    pattern_expert[STALL_PORT] = 8'(dest);
+    offer_mode[STALL_PORT] = OFFER_CONTINUOUS;
+    taken = accepted_count[STALL_PORT];
+    last_count = taken;
+    quiet = 0;
+    waited = 0;
+    while (quiet < STALL_QUIET_CYCLES && waited < STALL_FILL_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      if (accepted_count[STALL_PORT] != last_count) begin
+        last_count = accepted_count[STALL_PORT];
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    taken = accepted_count[STALL_PORT] - taken;
+    if (quiet < STALL_QUIET_CYCLES) begin
+      fail($sformatf("port %0d still takes records %0d cycles after tx%0d_ready fell", STALL_PORT, waited,
+                     STALL_PORT));
+    end
+    $display("port %0d stalled after %0d records to dest %0d, %s requested %0d cycles later", STALL_PORT,
+             taken, dest, name, quiet);
+
+    // access against the stalled port
+    if (kind != ACCESS_READ) begin
+      ack_action = ACK_RACE_WRITE;
+      ack_port = (kind == ACCESS_BROADCAST) ? -1 : STALL_PORT;
+      ack_row = row_number;
+    end
+    ack_limit = 2 * ACCESS_LIMIT;
+    fork
+      register_access(kind != ACCESS_READ, address, {4'd0, new_row}, data);
+      watch_stalled_access(name);
+    join
+    if (kind == ACCESS_READ && data !== {4'd0, table_rows[STALL_PORT][row_number]}) begin
+      fail($sformatf("%s with port %0d stalled returns 0x%08h, expected 0x%08h", name, STALL_PORT, data,
+                     {4'd0, table_rows[STALL_PORT][row_number]}));
+    end
+
+    // held records out, then records on the row as it now stands
+    taken = accepted_count[STALL_PORT];
+    ready_mode[STALL_PORT] = READY_HIGH;
+    wait_cycles(STALL_RELEASE_CYCLES);
+    if (accepted_count[STALL_PORT] == taken) begin
+      fail($sformatf("port %0d took no record in %0d cycles after tx%0d_ready rose", STALL_PORT,
+                     STALL_RELEASE_CYCLES, STALL_PORT));
+    end
+    drain(timeout_value + 500);
+    race_row[STALL_PORT] = -1;
+    pattern[STALL_PORT] = PATTERN_RANDOM;
+  endtask
+
   task automatic run_table_race();
     logic [27:0] row;
+    load_tables(TABLE_EXPERT_RANK);
+    set_timeout(TIMEOUT_FLOOR);
+    stalled_table_access(ACCESS_READ, 6);
+    stalled_table_access(ACCESS_WRITE, 13);
+    stalled_table_access(ACCESS_BROADCAST, 27);
+    set_timeout(TIMEOUT_RESET);
+
     avoid_row_first = 5;
     avoid_row_second = 9;
     load_tables(TABLE_RANDOM);
@@ -3069,6 +3226,7 @@ module chimbote_a2a_tb;
       ready_mode[port] = READY_LOW;
       pattern[port] = PATTERN_RANDOM;
       pattern_row[port] = 0;
+      pattern_expert[port] = '0;
       one_record[port] = '0;
       ready_hold_cycles[port] = 0;
       offer_cycle[port] = 0;
