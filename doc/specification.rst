@@ -836,7 +836,8 @@ partition where it stands, through the top. Its runs are these.
    * - ``test=single_destination``
      - full rate, every rank the same destination (target 4.0)
    * - ``test=four_destinations``
-     - full rate, four fixed destinations (target 4.0)
+     - full rate, four fixed destinations (target 4.0), and one port's records taken
+       every second cycle while bank 0 reads sixteen full regions
    * - ``test=idle``
      - clock gating, last beats held by backpressure across the idle point, a lone
        record after a gap, a reset and a first record while the gate is closed
@@ -883,6 +884,17 @@ so a record that mixed the two rows would send descriptors to both ranks, and th
 scoreboard names such a record. When ``reg_ack`` does not come in time, the bench raises
 ``tx1_ready`` so that the run can go on, and prints how many ``reg_clk`` cycles later the
 acknowledge came.
+
+With every ``txP_ready`` high and no register traffic a port must take exactly one
+record every second cycle (Chimbote-A2A interface, Valid and ready). We check this
+record by record on one port, and the bench fails every record that follows the one
+before by other than two cycles. At the end of ``test=four_destinations`` port 2 gets
+eight rounds of sixteen single-rank records for destinations 8 to 23 at ``TIMEOUT``
+1023, with tables that map expert x to rank x for x below 32. Each destination's first
+descriptor takes bank 0 and the rest follow it, so the eighth round fills sixteen bank 0
+regions within 32 cycles, and bank 0 reads them one at a time. The next record has
+ranks 20, 21, 22 and 23, which need four banks while their bank 0 regions wait for
+their reads, and 171 single-rank records for destinations 0 to 7 follow it.
 
 A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 286
 cycles after its record was accepted, under the conditions that Egress states. We hold

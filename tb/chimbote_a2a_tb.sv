@@ -57,7 +57,7 @@ module chimbote_a2a_tb;
   localparam int STATUS_EMPTY_TOKEN = 5;
   localparam int STATUS_PORT_STATE = 6;
 
-  typedef enum int {OFFER_NONE, OFFER_CONTINUOUS, OFFER_ONE} offer_mode_t;
+  typedef enum int {OFFER_NONE, OFFER_CONTINUOUS, OFFER_ONE, OFFER_SCRIPT} offer_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
   typedef enum int {PATTERN_RANDOM, PATTERN_FOUR, PATTERN_AVOID, PATTERN_RACE, PATTERN_ERRORS, PATTERN_ROW,
                     PATTERN_EXPERT} pattern_t;
@@ -1069,6 +1069,30 @@ module chimbote_a2a_tb;
   int measure_port_base [PORTS];
   int measure_port_end [PORTS];
 
+  // scripted offers and their acceptance cadence
+  logic [63:0] script [PORTS][$];
+  logic [PORTS-1:0] stream_watch;
+  int stream_records [PORTS];
+  int stream_last_cycle [PORTS];
+  int stream_longest_gap [PORTS];
+
+  // With every tx_ready high and no register traffic, each record is taken two cycles after the last
+  function automatic void note_stream_record(input int port);
+    int gap;
+    if (stream_records[port] > 0) begin
+      gap = cycle - stream_last_cycle[port];
+      if (gap > stream_longest_gap[port]) begin
+        stream_longest_gap[port] = gap;
+      end
+      if (gap != 2) begin
+        fail($sformatf("port %0d took record %0d of its stream %0d cycles after record %0d, expected exactly 2",
+                       port, stream_records[port], gap, stream_records[port] - 1));
+      end
+    end
+    stream_last_cycle[port] = cycle;
+    stream_records[port]++;
+  endfunction
+
   // Values driven at a falling edge meet the outputs of the last rising edge at the next one,
   // so transfers are decided here right after driving.
   always @(negedge clk) begin
@@ -1130,6 +1154,14 @@ module chimbote_a2a_tb;
             rx_valid[port] = 1'b1;
             offer_mode[port] = OFFER_NONE;
           end
+          OFFER_SCRIPT: begin
+            if (script[port].size() > 0) begin
+              rx_data[port] = script[port].pop_front();
+              rx_valid[port] = 1'b1;
+            end else begin
+              offer_mode[port] = OFFER_NONE;
+            end
+          end
           default: ;
         endcase
         if (rx_valid[port]) begin
@@ -1181,6 +1213,9 @@ module chimbote_a2a_tb;
           accept_record(port, rx_data[port]);
           accept_wait[port] = cycle - offer_cycle[port];
           record_taken[port] = 1'b1;
+          if (stream_watch[port]) begin
+            note_stream_record(port);
+          end
         end
       end
     end
@@ -1425,7 +1460,7 @@ module chimbote_a2a_tb;
     bit pending;
     pending = (rx_valid != '0);
     for (int port = 0; port < port_total; port++) begin
-      if (offer_mode[port] == OFFER_ONE) begin
+      if (offer_mode[port] == OFFER_ONE || offer_mode[port] == OFFER_SCRIPT) begin
         pending = 1'b1;
       end
     end
@@ -1750,6 +1785,72 @@ module chimbote_a2a_tb;
     status_depth = 1;
   endtask
 
+  // FULL RATE STREAMS ON ONE PORT
+
+  localparam int QUEUE_ROUNDS = 8;
+  localparam int QUEUE_FIRST_DEST = 8;
+  localparam int QUEUE_DESTS = 16;
+  localparam int QUEUE_TAIL = 171;          // records to destinations 0 to 7 after the four-rank record
+  localparam int QUEUE_TIMEOUT = 1023;
+
+  function automatic logic [63:0] single_rank_record(input int rank);
+    logic [63:0] experts;
+    for (int i = 0; i < 8; i++) begin
+      experts[8*i +: 8] = 8'(rank);
+    end
+    return experts;
+  endfunction
+
+  // Rows 0 to 7 only, which hold every expert below 32
+  task automatic load_expert_rows();
+    logic [27:0] row;
+    for (int row_number = 0; row_number < DESTINATIONS / 4; row_number++) begin
+      row = expert_row(row_number, 0);
+      register_write(ADDRESS_BROADCAST + 16'(row_number), {4'd0, row});
+      for (int port = 0; port < port_total; port++) begin
+        table_rows[port][row_number] = row;
+      end
+    end
+  endtask
+
+  // The port's script is offered in every cycle, and every record must follow the one before by
+  // exactly two cycles (interface, Valid and ready)
+  task automatic run_stream(input int port);
+    int records;
+    records = script[port].size();
+    set_ready(READY_HIGH);
+    stream_records[port] = 0;
+    stream_longest_gap[port] = 0;
+    stream_watch[port] = 1'b1;
+    offer_mode[port] = OFFER_SCRIPT;
+    wait_offers_taken(4 * records + 200);
+    stream_watch[port] = 1'b0;
+    $display("port %0d took %0d stream records, longest gap %0d cycles", port, stream_records[port],
+             stream_longest_gap[port]);
+    if (stream_records[port] != records) begin
+      fail($sformatf("port %0d took %0d of its %0d stream records", port, stream_records[port], records));
+    end
+  endtask
+
+  // Each destination's first descriptor takes the lowest bank and the rest follow it, so eight
+  // rounds over destinations 8 to 23 keep all of them in bank 0. The eighth round fills sixteen
+  // bank 0 regions within 32 cycles, and bank 0 reads them one at a time. The next record has
+  // ranks 20 to 23, which need four banks while their bank 0 regions still wait for their reads,
+  // and records to destinations 0 to 7 follow it. At TIMEOUT 1023 every round ends by count.
+  task automatic bank_queue_stream(input int port);
+    load_expert_rows();
+    set_timeout(QUEUE_TIMEOUT);
+    for (int record_number = 0; record_number < QUEUE_ROUNDS * QUEUE_DESTS; record_number++) begin
+      script[port].push_back(single_rank_record(QUEUE_FIRST_DEST + record_number % QUEUE_DESTS));
+    end
+    script[port].push_back({8'd23, 8'd22, 8'd21, 8'd20, 8'd23, 8'd22, 8'd21, 8'd20});
+    for (int record_number = 0; record_number < QUEUE_TAIL; record_number++) begin
+      script[port].push_back(single_rank_record(record_number % 8));
+    end
+    run_stream(port);
+    drain(timeout_value + 500);
+  endtask
+
   task automatic run_single_destination();
     single_rank = $urandom_range(DESTINATIONS - 1);
     load_tables(TABLE_SINGLE);
@@ -1876,6 +1977,7 @@ module chimbote_a2a_tb;
     drain(2000);
     bank_three_rounds();
     preferred_banks_apart();
+    bank_queue_stream(2);
     status_depth = 0;
   endtask
 
@@ -3196,6 +3298,7 @@ module chimbote_a2a_tb;
     release_cycle = -1000;
     beat_held = '0;
     record_taken = '0;
+    stream_watch = '0;
     measure_from = -1;
     measure_to = -1;
     measure_base = 0;
@@ -3228,6 +3331,9 @@ module chimbote_a2a_tb;
       pattern_row[port] = 0;
       pattern_expert[port] = '0;
       one_record[port] = '0;
+      stream_records[port] = 0;
+      stream_last_cycle[port] = 0;
+      stream_longest_gap[port] = 0;
       ready_hold_cycles[port] = 0;
       offer_cycle[port] = 0;
       accept_wait[port] = 0;
