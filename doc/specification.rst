@@ -834,7 +834,8 @@ partition where it stands, through the top. Its runs are these.
        of 128, prints ``FIGURE sustained_tokens_per_cycle`` (target 4.0) and gives
        the activity for power
    * - ``test=single_destination``
-     - full rate, every rank the same destination (target 4.0)
+     - full rate, every rank the same destination (target 4.0), and one port's seeded
+       random stream taken every second cycle
    * - ``test=four_destinations``
      - full rate, four fixed destinations (target 4.0), and one port's records taken
        every second cycle while bank 0 reads sixteen full regions
@@ -895,6 +896,11 @@ descriptor takes bank 0 and the rest follow it, so the eighth round fills sixtee
 regions within 32 cycles, and bank 0 reads them one at a time. The next record has
 ranks 20, 21, 22 and 23, which need four banks while their bank 0 regions wait for
 their reads, and 171 single-rank records for destinations 0 to 7 follow it.
+
+At the end of ``test=single_destination`` port 5 gets 10,000 records at ``TIMEOUT`` 256
+with the same tables, half with eight random experts below 32 and half with four
+distinct random ranks. The stream has a fixed seed of its own, chosen because the RTL
+frozen for Release 1.0 stalls in it, and ``+stream_seed`` replaces it.
 
 A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 286
 cycles after its record was accepted, under the conditions that Egress states. We hold

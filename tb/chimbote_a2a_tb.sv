@@ -1792,6 +1792,8 @@ module chimbote_a2a_tb;
   localparam int QUEUE_DESTS = 16;
   localparam int QUEUE_TAIL = 171;          // records to destinations 0 to 7 after the four-rank record
   localparam int QUEUE_TIMEOUT = 1023;
+  localparam int RANDOM_STREAM_RECORDS = 10000;
+  localparam int RANDOM_STREAM_SEED = 233;  // the Release 1.0 RTL stalls record 2238 of it
 
   function automatic logic [63:0] single_rank_record(input int rank);
     logic [63:0] experts;
@@ -1851,6 +1853,47 @@ module chimbote_a2a_tb;
     drain(timeout_value + 500);
   endtask
 
+  // Half the records name eight random experts, half four distinct random ranks. +stream_seed
+  // replaces the stream's seed.
+  task automatic random_stream(input int port);
+    int stream_seed;
+    int ranks [4];
+    bit repeated;
+    logic [63:0] experts;
+    if (!$value$plusargs("stream_seed=%d", stream_seed)) begin
+      stream_seed = RANDOM_STREAM_SEED;
+    end
+    $display("random stream on port %0d, seed %0d", port, stream_seed);
+    void'($urandom(stream_seed));
+    load_expert_rows();
+    set_timeout(TIMEOUT_RESET);
+    for (int record_number = 0; record_number < RANDOM_STREAM_RECORDS; record_number++) begin
+      if ($urandom_range(1) == 0) begin
+        for (int i = 0; i < 8; i++) begin
+          experts[8*i +: 8] = 8'($urandom_range(DESTINATIONS - 1));
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          do begin
+            ranks[k] = $urandom_range(DESTINATIONS - 1);
+            repeated = 1'b0;
+            for (int j = 0; j < k; j++) begin
+              if (ranks[j] == ranks[k]) begin
+                repeated = 1'b1;
+              end
+            end
+          end while (repeated);
+        end
+        for (int i = 0; i < 8; i++) begin
+          experts[8*i +: 8] = 8'(ranks[i % 4]);
+        end
+      end
+      script[port].push_back(experts);
+    end
+    run_stream(port);
+    drain(timeout_value + 500);
+  endtask
+
   task automatic run_single_destination();
     single_rank = $urandom_range(DESTINATIONS - 1);
     load_tables(TABLE_SINGLE);
@@ -1863,6 +1906,7 @@ module chimbote_a2a_tb;
     end
     drain(2000);
     check_counter(0, single_rank);
+    random_stream(5);
     status_depth = 0;
   endtask
 
