@@ -267,6 +267,37 @@ def test_full_rate_four_destinations():
     assert sum(driver.position) - start == 4 * 1000
 
 
+def test_split_token_keeps_full_rate():
+    # expert x names rank x below 32
+    rows = [pack_row([(1, 4 * row + entry) for entry in range(4)]) if row < 8 else 0
+            for row in range(64)]
+    model = fresh_model([rows] * PORTS)
+    model.write_register(ADDRESS_TIMEOUT, 1023)
+
+    # The eighth round of single-rank records fills sixteen bank 0 regions, which bank 0 then
+    # reads one at a time. Record 128 finds its four bank 0 regions decided, so its last rank
+    # has to share a bank with another.
+    port = 2
+    stream = [pack_record([destination] * 8)
+              for _ in range(8) for destination in range(8, 24)]
+    stream.append(pack_record([20, 21, 22, 23] * 2))
+    stream.extend(pack_record([number % 8] * 8) for number in range(171))
+    streams = [[] for _ in range(PORTS)]
+    streams[port] = stream
+    driver = Driver(model, streams)
+    taken = []
+    while driver.position[port] < len(stream):
+        if driver.step()[port]:
+            taken.append(model.edge)
+    late = [(number, later - earlier) for number, (earlier, later)
+            in enumerate(zip(taken, taken[1:]), 1) if later - earlier != 2]
+    assert not late, "records taken late (record, cycles after the one before): %s" % late[:4]
+
+    model.settle()
+    result = check_delivery(model)
+    assert result["delivered"] == result["allocated"] == 128 + 4 + 171, result
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):
