@@ -196,6 +196,7 @@ class Partition:
         self.pending_reads = [[] for _ in range(BANKS)]
         self.open_regions = collections.deque()
         self.front = collections.deque()
+        self.set_aside = None
         self.rx_ready = False
         self.token_index = 0
         self.status = [0] * PORT_STATE
@@ -206,7 +207,7 @@ class Partition:
         self.statistics = Statistics()
 
     def busy(self):
-        if self.front or self.outstanding or self.out_beat is not None:
+        if self.front or self.set_aside or self.outstanding or self.out_beat is not None:
             return True
         if any(not buffer.empty() for buffer in self.buffers):
             return True
@@ -336,6 +337,10 @@ class Partition:
 
     def decide_timeouts(self, edge):
         timeout = self.model.timeout
+
+        # decisions due while a set-aside rank waits are taken one cycle later
+        if self.set_aside is not None:
+            return
         while self.open_regions:
             first, region, number = self.open_regions[0]
             if region.round != number or region.reserved == 0:
@@ -377,7 +382,8 @@ class Partition:
         return "round full"
 
     def choose_banks(self, token, edge):
-        """Banks for the token's ranks in merge order, or None when the token waits."""
+        """Banks for the token's ranks in merge order and whether the last rank is set aside,
+        or None when the token waits."""
         regions = self.regions
         if self.model.lane_rule == "fixed":
             banks = [(position + token.index) % BANKS for position in range(len(token.ranks))]
@@ -386,7 +392,7 @@ class Partition:
                     reason = self.blocked_reason(regions[rank][bank], edge)
                     self.statistics.stall_causes[reason] += 1
                     return None
-            return banks
+            return banks, False
 
         # most reserved slots first, ties by bank number
         candidates = []
@@ -395,6 +401,20 @@ class Partition:
             usable.sort(key=lambda region: (-region.reserved, region.bank))
             candidates.append([region.bank for region in usable])
 
+        banks = self.distinct_banks(candidates)
+        if banks is not None:
+            return banks, False
+
+        # The set-aside rank takes its lowest usable bank, not its preferred one, and may share it
+        # with another rank of the token.
+        if self.model.lane_rule == "preferred" and len(candidates) > 1 and candidates[-1]:
+            banks = self.distinct_banks(candidates[:-1])
+            if banks is not None:
+                return banks + [min(candidates[-1])], True
+        self.record_stall_cause(token, candidates, edge)
+        return None
+
+    def distinct_banks(self, candidates):
         greedy = []
         for banks in candidates:
             free = [bank for bank in banks if bank not in greedy]
@@ -404,16 +424,14 @@ class Partition:
         if len(greedy) == len(candidates):
             return greedy
         if self.model.lane_rule == "greedy":
-            self.record_stall_cause(token, candidates, edge)
             return None
 
         # Greedy left a later rank without a bank. The first assignment in bank order that fits
-        # is taken instead, so the token waits only when no assignment exists.
+        # is taken instead, so the ranks go without distinct banks only when none exists.
         for banks in itertools.permutations(range(BANKS), len(candidates)):
             if all(bank in usable for bank, usable in zip(banks, candidates)):
                 self.statistics.fallback_assignments += 1
                 return list(banks)
-        self.record_stall_cause(token, candidates, edge)
         return None
 
     def record_stall_cause(self, token, candidates, edge):
@@ -423,7 +441,7 @@ class Partition:
                 self.statistics.stall_causes["no bank for a rank: " + "; ".join(reasons)] += 1
                 return
         if self.model.lane_rule != "greedy":
-            self.statistics.stall_causes["usable banks shared between ranks"] += 1
+            self.statistics.stall_causes["usable banks shared between ranks before the last"] += 1
             return
 
         # name the rank that greedy left without a bank and why its remaining banks refuse
@@ -439,14 +457,34 @@ class Partition:
                 return
             taken.append(free[0])
 
+    def take_slot(self, rank, region, token, edge):
+        slot = region.reserved
+        if region.reserved == 0:
+            region.first = edge
+            self.open_regions.append((edge, region, region.round))
+        region.reserved += 1
+        lane = (rank, region, region.round, slot, token.index, token.accept_edge)
+        if region.reserved == SLOTS_PER_REGION:
+            self.close_round(region, edge, True)
+        return lane
+
     def reserve(self, edge):
+        # the set-aside rank requests alone in the cycle after its token
+        if self.set_aside is not None:
+            token, rank, region, number = self.set_aside
+            self.set_aside = None
+            if region.round != number or region.reserved >= SLOTS_PER_REGION:
+                self.statistics.errors["set_aside_round"] += 1
+            self.outstanding += 1
+            return [self.take_slot(rank, region, token, edge)]
+
         if not self.front:
             return None
         token = self.front[0]
         if token.ready_edge > edge:
             return None
-        banks = self.choose_banks(token, edge)
-        if banks is None:
+        choice = self.choose_banks(token, edge)
+        if choice is None:
             self.statistics.stall_edges += 1
             if not token.waited:
                 token.waited = True
@@ -454,17 +492,14 @@ class Partition:
             return None
         self.front.popleft()
 
-        lanes = []
-        for rank, bank in zip(token.ranks, banks):
-            region = self.regions[rank][bank]
-            slot = region.reserved
-            if region.reserved == 0:
-                region.first = edge
-                self.open_regions.append((edge, region, region.round))
-            region.reserved += 1
-            lanes.append((rank, region, region.round, slot, token.index, token.accept_edge))
-            if region.reserved == SLOTS_PER_REGION:
-                self.close_round(region, edge, True)
+        banks, split = choice
+        ranks = token.ranks
+        if split:
+            region = self.regions[ranks[-1]][banks[-1]]
+            self.set_aside = (token, ranks[-1], region, region.round)
+            ranks, banks = ranks[:-1], banks[:-1]
+        lanes = [self.take_slot(rank, self.regions[rank][bank], token, edge)
+                 for rank, bank in zip(ranks, banks)]
         self.outstanding += len(lanes)
         self.statistics.requests += 1
         return lanes
@@ -497,9 +532,9 @@ class ChimboteModel:
     """Eight partitions around the offset allocator, stepped one core clock edge at a time.
 
     lane_rule: "preferred" (each rank in merge order takes its preferred bank, and when that
-    fails the first assignment in bank order that fits, so a token waits only when no
-    assignment exists), "greedy" (the same without the fallback) or "fixed"
-    ((position + token index) mod 4, the rule before the first review).
+    fails the first assignment in bank order that fits, and a token without one is split when
+    its ranks but the last have one), "greedy" (the same without the fallback or the split) or
+    "fixed" ((position + token index) mod 4, the rule before the first review).
     read_rule: "wait_writes" (a decided round is read once written equals reserved) or
     "timeout_at_decision" (a timed-out round is read right after its decision, the rule before
     the timeout race was fixed).
@@ -564,8 +599,13 @@ class ChimboteModel:
             partition.start_reads(edge)
             partition.egress(edge, tx_ready[partition.port])
 
-        for write in self.writes.pop(edge, ()):
+        landing = self.writes.pop(edge, ())
+        for write in landing:
             self.partitions[write[0]].land(write)
+        writes = collections.Counter((write[0], write[1].bank) for write in landing)
+        for (port, _), count in writes.items():
+            if count > 1:
+                self.partitions[port].statistics.errors["bank_write_conflict"] += 1
 
         issued = []
         for partition in self.partitions:
