@@ -171,6 +171,8 @@ class Statistics:
         self.waited_tokens = 0
         self.stall_causes = collections.Counter()
         self.fallback_assignments = 0
+        self.split_tokens = 0
+        self.put_off_decisions = 0
         self.words_read = [0] * BANKS
         self.beats = 0
         self.full_beats = 0
@@ -340,6 +342,7 @@ class Partition:
 
         # decisions due while a set-aside rank waits are taken one cycle later
         if self.set_aside is not None:
+            self.count_put_off(edge)
             return
         while self.open_regions:
             first, region, number = self.open_regions[0]
@@ -356,6 +359,14 @@ class Partition:
                 break
             self.open_regions.popleft()
             self.close_round(region, edge, False)
+
+    def count_put_off(self, edge):
+        timeout = self.model.timeout
+        for first, region, number in self.open_regions:
+            if edge - 1 - first < timeout:
+                break
+            if region.round == number and region.reserved and region.closed is None:
+                self.statistics.put_off_decisions += 1
 
     # OFFSET REQUEST
 
@@ -497,6 +508,7 @@ class Partition:
         if split:
             region = self.regions[ranks[-1]][banks[-1]]
             self.set_aside = (token, ranks[-1], region, region.round)
+            self.statistics.split_tokens += 1
             ranks, banks = ranks[:-1], banks[:-1]
         lanes = [self.take_slot(rank, self.regions[rank][bank], token, edge)
                  for rank, bank in zip(ranks, banks)]

@@ -77,6 +77,8 @@ def summarize(model, window):
         "causes": causes,
         "errors": errors,
         "fallback": sum(s.fallback_assignments for s in statistics),
+        "split": sum(s.split_tokens for s in statistics),
+        "put_off": sum(s.put_off_decisions for s in statistics),
         "requests": sum(s.requests for s in statistics),
         "beats_per_cycle_port": beats / window / PORTS,
         "descriptors_per_cycle_port": descriptors / window / PORTS,
@@ -111,6 +113,8 @@ def describe(label, figures):
     if figures["fallback"]:
         lines.append("    tokens placed by the fallback assignment after greedy failed: %d of %d"
                      % (figures["fallback"], figures["requests"]))
+    lines.append("    split tokens %d of %d, timeout decisions put off for a set-aside rank %d"
+                 % (figures["split"], figures["requests"], figures["put_off"]))
     for cause, count in sorted(figures["causes"].items(), key=lambda item: -item[1]):
         lines.append("    wait cause: %s: %d" % (cause, count))
     if figures["errors"]:
