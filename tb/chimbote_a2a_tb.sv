@@ -33,6 +33,7 @@ module chimbote_a2a_tb;
   localparam int ISOLATED_LATEST = ACCEPT_TO_RESERVE + AGE_TICK + EXPIRY_TO_TAKE + GATE_REOPEN;
   localparam int ISOLATED_SPAN = ISOLATED_LATEST - ISOLATED_EARLIEST + 1;
   localparam int ISOLATED_STEPS = 12;       // records per port and chain sweep
+  localparam int LONE_BOUND_MARGIN = 286;   // latest tx_valid of a lone descriptor past the whole ticks of TIMEOUT
   localparam real REGISTER_PERIOD_NS = 10.0;
   localparam real EDGE_LEAD_NS = 0.02;      // a reset input falling this long before a clock edge
 
@@ -477,6 +478,9 @@ module chimbote_a2a_tb;
   int isolated_lowest;   // latency past AGE_TICK * floor(TIMEOUT / AGE_TICK)
   int isolated_highest;
   int isolated_seen [ISOLATED_SPAN];
+  logic [PORTS-1:0] bound_watch;
+  int bound_count;
+  int bound_latest;      // cycles from acceptance to tx_valid
   int placed_at_ack;
   int race_choices [2];
 
@@ -690,6 +694,23 @@ module chimbote_a2a_tb;
     end
   endfunction
 
+  // A lone descriptor, alone in its beat or first of a timed-out round, reaches tx_valid within
+  // 8 x floor(TIMEOUT / 8) + 286 cycles of its acceptance while tx_ready stays high (specification,
+  // Egress). With tx_ready high the beat is taken at the edge after tx_valid rises.
+  function automatic void note_bound(input int port, input int count, input int dest, input int token,
+                                     input int latency);
+    int reached;
+    int bound;
+    reached = latency - 1;
+    bound = AGE_TICK * (timeout_value / AGE_TICK) + LONE_BOUND_MARGIN;
+    bound_count++;
+    bound_latest = (reached > bound_latest) ? reached : bound_latest;
+    if (reached > bound) begin
+      fail($sformatf("port %0d lone descriptor of token %0d dest %0d, first of a beat of %0d, reached tx_valid %0d cycles after acceptance, over the bound of %0d at TIMEOUT %0d",
+                     port, token, dest, count, reached, bound, timeout_value));
+    end
+  endfunction
+
   function automatic void take_beat(input int port);
     int count;
     int dest;
@@ -698,6 +719,7 @@ module chimbote_a2a_tb;
     int offset;
     int latency;
     int oldest;
+    int oldest_token;
     count = int'(tx_count[port]);
     dest = int'(tx_dest[port]);
     context_number = int'(tx_context[port]);
@@ -715,12 +737,14 @@ module chimbote_a2a_tb;
       fail($sformatf("port %0d beat to dest %0d", port, dest));
     end
     oldest = -1;
+    oldest_token = -1;
     for (int i = 0; i < count; i++) begin
       token = int'(tx_data[port][32*i+16 +: 16]);
       offset = int'(tx_data[port][32*i +: 16]);
       if (deliver(port, context_number, token, dest, offset, latency)) begin
         if (latency > oldest) begin
           oldest = latency;
+          oldest_token = token;
         end
         if (latency > longest_latency) begin
           longest_latency = latency;
@@ -745,6 +769,9 @@ module chimbote_a2a_tb;
         fail($sformatf("port %0d unexpected descriptor token %0d offset %0d dest %0d context %0d",
                        port, token, offset, dest, context_number));
       end
+    end
+    if (bound_watch[port] && count < 8 && oldest >= 0) begin
+      note_bound(port, count, dest, oldest_token, oldest);
     end
     // a beat short of eight descriptors is a timed-out round
     if (timeout_rule_on && count < 8 && oldest >= 0 && oldest < timeout_for(cycle - oldest, 1'b0)) begin
@@ -2891,6 +2918,157 @@ module chimbote_a2a_tb;
     end
   endtask
 
+  // SPLIT TOKENS AT EVERY DECISION
+  // Four seed records leave one descriptor each in the bank 0 regions of ranks 0 to 3, and all
+  // four rounds expire at one tick. Eight rounds of ranks 4 to 7 fill those ranks' bank 0 regions
+  // by that tick, so the next record, of ranks 4 to 7, is split, and its set-aside rank waits in
+  // the cycle of the seeds' send decision. The records of ranks 0 to 3 that follow find bank 0
+  // expired for all four ranks and split as well, one every second cycle, so a set-aside rank
+  // waits at every later decision too. A decision put off to the next tick is then put off again
+  // at every tick, and the seeds stay in their regions while the records keep coming.
+  localparam int SPLIT_PORT = 4;
+  localparam int SPLIT_PROBE_RANK = 31;
+  localparam int SPLIT_KEEP_RANK = 8;       // first rank of the records that keep the partition awake
+  localparam int SPLIT_SEEDS = 4;           // ranks 0 to 3
+  localparam int SPLIT_FILL_ROUNDS = 8;     // ranks 4 to 7
+  localparam int SPLIT_TOKENS = 200;        // records of ranks 0 to 3 after the first split
+  localparam int SPLIT_READS = 16;          // table reads tried to move the acceptance edges
+
+  function automatic logic [63:0] four_rank_record(input int first_rank);
+    logic [63:0] experts;
+    for (int i = 0; i < 8; i++) begin
+      experts[8*i +: 8] = 8'(first_rank + i % 4);
+    end
+    return experts;
+  endfunction
+
+  task automatic split_chain();
+    int probe;
+    int waited;
+    int tick;
+    int keep;
+    int reads;
+    int seed_at;
+    int expiry;
+    int split_at;
+    int fill_at;
+    int first_seed;
+    int first_fill;
+    int seed_shortest;
+    int seed_longest;
+    int seed_last;
+    int reached;
+    string reads_text;
+    logic [31:0] data;
+    set_timeout(TIMEOUT_FLOOR);
+    load_expert_rows();
+    set_ready(READY_HIGH);
+    wait_cycles(64);
+    bound_count = 0;
+    bound_latest = -1;
+    bound_watch[SPLIT_PORT] = 1'b1;
+
+    // tick phase from a lone probe
+    probe = record_count;
+    offer_record(SPLIT_PORT, single_rank_record(SPLIT_PROBE_RANK));
+    wait_offers_taken(100);
+    waited = 0;
+    while (record_pending[probe][0] != 0 && waited < timeout_value + 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick = record_done_cycle[probe] - EXPIRY_TO_TAKE;
+
+    // The first seed's reservation must fall on a tick edge, but the port takes records only at
+    // every second edge, at a parity its history has set. A table read holds rx_ready low and,
+    // depending on where it falls, moves those edges by one, so we read until they fit. Reads at a
+    // fixed spacing fall at one phase of reg_clk, so each waits three cycles longer than the last.
+    // A record of another rank ahead of each read keeps the partition's clock and tick running.
+    reads = 0;
+    keep = record_count;
+    offer_record(SPLIT_PORT, single_rank_record(SPLIT_KEEP_RANK));
+    wait_offers_taken(100);
+    while ((record_cycle[keep] - tick + ACCEPT_TO_RESERVE) % 2 != 0 && reads < SPLIT_READS) begin
+      wait_cycles(5 + 3 * reads);
+      register_read(ADDRESS_TABLE + 16'(256 * SPLIT_PORT), data);
+      reads++;
+      keep = record_count;
+      offer_record(SPLIT_PORT, single_rank_record(SPLIT_KEEP_RANK + reads));
+      wait_offers_taken(100);
+    end
+    if ((record_cycle[keep] - tick + ACCEPT_TO_RESERVE) % 2 != 0) begin
+      fail($sformatf("port %0d takes records at the wrong parity for the split tokens after %0d table reads",
+                     SPLIT_PORT, reads));
+      drain(timeout_value + 300);
+      bound_watch = '0;
+      return;
+    end
+
+    // The first seed's reservation falls on a tick edge, so its round expires 8 x floor(TIMEOUT / 8)
+    // + 8 edges later, and the last seed's at the same tick. The split record loads its request
+    // register one edge after the expiry, so its set-aside rank requests at the decision edge, and
+    // the fill takes its last eighth slot at the expiry edge, where the split record looks it up.
+    seed_at = record_cycle[keep] + 2;
+    while ((seed_at - tick + ACCEPT_TO_RESERVE) % AGE_TICK != 0) begin
+      seed_at += 2;
+    end
+    expiry = seed_at + ACCEPT_TO_RESERVE + AGE_TICK * (timeout_value / AGE_TICK) + AGE_TICK;
+    split_at = expiry + 1 - (ACCEPT_TO_RESERVE - 1);
+    fill_at = split_at - 2 * 4 * SPLIT_FILL_ROUNDS;
+
+    // seeds
+    while (cycle < seed_at - 1) begin
+      @(posedge clk);
+    end
+    first_seed = record_count;
+    for (int rank = 0; rank < SPLIT_SEEDS; rank++) begin
+      script[SPLIT_PORT].push_back(single_rank_record(rank));
+    end
+    offer_mode[SPLIT_PORT] = OFFER_SCRIPT;
+
+    // fill, the first split record and the split records of ranks 0 to 3
+    while (cycle < fill_at - 1) begin
+      @(posedge clk);
+    end
+    first_fill = record_count;
+    for (int record_number = 0; record_number < 4 * SPLIT_FILL_ROUNDS; record_number++) begin
+      script[SPLIT_PORT].push_back(single_rank_record(4 + record_number % 4));
+    end
+    script[SPLIT_PORT].push_back(four_rank_record(4));
+    for (int record_number = 0; record_number < SPLIT_TOKENS; record_number++) begin
+      script[SPLIT_PORT].push_back(four_rank_record(0));
+    end
+    offer_mode[SPLIT_PORT] = OFFER_SCRIPT;
+    wait_offers_taken(4 * SPLIT_TOKENS + 400);
+    drain(timeout_value + 500);
+    bound_watch = '0;
+
+    // records on their planned edges
+    if (record_cycle[first_seed] != seed_at || record_cycle[first_seed + SPLIT_SEEDS - 1] != seed_at + 2 * (SPLIT_SEEDS - 1)
+        || record_cycle[first_fill] != fill_at || record_cycle[first_fill + 4 * SPLIT_FILL_ROUNDS] != split_at) begin
+      fail($sformatf("split tokens off their edges: seeds at %0d and %0d, fill at %0d, first split record at %0d, planned %0d, %0d, %0d and %0d",
+                     record_cycle[first_seed], record_cycle[first_seed + SPLIT_SEEDS - 1], record_cycle[first_fill],
+                     record_cycle[first_fill + 4 * SPLIT_FILL_ROUNDS], seed_at, seed_at + 2 * (SPLIT_SEEDS - 1),
+                     fill_at, split_at));
+    end
+    // seed exits
+    seed_shortest = 32'h7fff_ffff;
+    seed_longest = -1;
+    seed_last = -1;
+    for (int rec = first_seed; rec < first_seed + SPLIT_SEEDS; rec++) begin
+      reached = record_done_cycle[rec] - 1 - record_cycle[rec];
+      seed_shortest = (reached < seed_shortest) ? reached : seed_shortest;
+      seed_longest = (reached > seed_longest) ? reached : seed_longest;
+      seed_last = (record_done_cycle[rec] - 1 > seed_last) ? record_done_cycle[rec] - 1 : seed_last;
+    end
+    reads_text = (reads == 1) ? "1 table read" : $sformatf("%0d table reads", reads);
+    $display("split tokens: port %0d took the seeds after %s to move its acceptance edges", SPLIT_PORT, reads_text);
+    $display("split tokens: seed descriptors reached tx_valid %0d to %0d cycles after acceptance, the last %0d cycles after their rounds expired",
+             seed_shortest, seed_longest, seed_last - expiry);
+    $display("split tokens: %0d lone descriptors reached tx_valid at most %0d cycles after acceptance, bound %0d",
+             bound_count, bound_latest, AGE_TICK * (timeout_value / AGE_TICK) + LONE_BOUND_MARGIN);
+  endtask
+
   task automatic run_timeout();
     int expected_isolated;
     load_tables(TABLE_ROW_RANK);
@@ -2941,6 +3119,9 @@ module chimbote_a2a_tb;
     wait_cycles(200);
     lone_in_step(1, 301);
     lone_in_step(1, 166);
+
+    // split tokens at every decision, lone descriptors within their bound
+    split_chain();
     status_depth = 1;
   endtask
 
@@ -3327,6 +3508,9 @@ module chimbote_a2a_tb;
     isolated_lowest = 32'h7fff_ffff;
     isolated_highest = -1;
     isolated_seen = '{default: 0};
+    bound_watch = '0;
+    bound_count = 0;
+    bound_latest = -1;
     output_changes = 0;
     clk_rise_time = -1.0;
     reg_clk_rise_time = -1.0;
