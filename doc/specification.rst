@@ -861,7 +861,9 @@ partition where it stands, through the top. Its runs are these.
    * - ``test=timeout``
      - sparse traffic at short legal ``TIMEOUT``, reservations around the timeout,
        and isolated lone descriptors at ``TIMEOUT`` 128, 300 and 1023 and in chains at
-       128, with and without port 0 at full rate, each checked against its exit window
+       128, with and without port 0 at full rate, each checked against its exit window,
+       then split tokens at every send decision, with each lone descriptor held to the
+       bound of Egress
    * - ``test=register_map``
      - every register, reset values, unmapped addresses, the ``TIMEOUT`` floor
    * - ``test=table_race``
@@ -1023,12 +1025,27 @@ the point of the tick that gives 18.
 
 A core reset starts every partition's age tick at one phase, and the tick stops only
 while the partition's gate is closed. Partitions that have seen the same records since
-the reset therefore tick in step. At the end of ``test=timeout`` a core reset is followed
+the reset therefore tick in step. Near the end of ``test=timeout`` a core reset is followed
 by two rounds in which port 1 runs at full rate for 301 and then 166 cycles, keeping the
 root gate open while the other partitions' gates close. One lone record is then offered
 to each of the other seven ports in one cycle, and their descriptors must leave on one
 phase of the eight-cycle tick. A partition gate that stays open while idle, or a tick
 one cycle off, puts its partition out of step.
+
+The run ends with split tokens at every send decision on port 4, at ``TIMEOUT`` 128 and
+with the tables of the one-port streams above. Four seed records of ranks 0 to 3 leave
+one descriptor each in bank 0, and eight rounds of ranks 4 to 7 fill those ranks' bank 0
+regions just as the seeds' rounds expire. The next record, of ranks 4 to 7, is split, and
+its set-aside rank requests at the edge of the seeds' decision. The 200 records of ranks
+0 to 3 that follow find bank 0 expired for all four ranks and split too, so a set-aside
+rank waits at every later decision, and a decision put off to the next tick would be put
+off at every tick. We place the records on the edges of the pipeline table above, with
+the tick phase taken from a lone probe. The port takes records only at every second
+edge, and when their parity is wrong we read its table, which holds ``rx_ready`` low and,
+depending on where the read falls, moves them by one cycle. Every lone descriptor of the
+port must meet the bound of Egress. The seeds reach ``tx_valid`` 167 cycles after
+acceptance, while a coalescer that skips the put-off decision keeps them for 469 to 472
+cycles.
 
 Whether the root clock gate closes shows at the ports only in the wake-up times given under
 Idle. ``test=idle`` checks both waits exactly, acceptance at the fifth edge for a record
