@@ -215,7 +215,8 @@ Medium means likely rework.
      - high
      - A decision due while a set-aside rank waits is taken one cycle later. Set-aside
        ranks never wait in two consecutive cycles, so it is never put off twice.
-     - the reviewer's cycle model; no bench run yet
+     - the cycle model, and ``test=timeout`` (split tokens at every send decision,
+       lone descriptors held to the bound of Egress)
 
 The first review also checked these and found them sound: the macro areas (1,475
 and 1,873 um2), the register map without overlaps, the seven-edge offset latency,
