@@ -47,32 +47,54 @@ set_propagated_clock [all_clocks]
 # The tree builder balances the free-running branch at its buffer but builds nothing below it.
 # In run P3 that buffer drove 47 registers spread over 70 um, with 80 ps of clock-pin slew at
 # TT. The registers are split by height into groups, each behind a buffer at its centre, which
-# adds about 15 ps to their arrival.
+# adds about 15 ps to their arrival. The tree builder can also put a delay buffer on the branch
+# to balance it, and in run P7 one such buffer drove 35 of the pin registers over 63 um with
+# 79 ps of slew at TT, so every net below the branch buffer is split the same way.
+proc split_free_running_net {net prefix} {
+  global free_running_group free_running_leaf_buffer
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend sinks [list [get_full_name $pin] $x $y]
+  }
+  set sinks [lsort -integer -index 2 $sinks]
+  set group_count [expr {int(ceil([llength $sinks] / double($free_running_group)))}]
+  set group_size [expr {int(ceil([llength $sinks] / double($group_count)))}]
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      lappend pins [get_pins [lindex $member 0]]
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set location [list [expr {$x / double([llength $members]) / $microns}] \
+      [expr {$y / double([llength $members]) / $microns}]]
+    insert_buffer -buffer_cell $free_running_leaf_buffer -net [get_full_name $net] -load_pins $pins \
+      -location $location -buffer_name ${prefix}_$group -net_name ${prefix}_$group
+  }
+}
+
 set branch_buffer [get_cells free_running_clock_buffer*]
 set branch_net [get_nets -of_objects [get_pins -of_objects $branch_buffer -filter "direction == output"]]
-set sinks {}
-foreach pin [get_pins -of_objects $branch_net -filter "direction == input"] {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-  lappend sinks [list [get_full_name $pin] $x $y]
-}
-set sinks [lsort -integer -index 2 $sinks]
-set group_count [expr {int(ceil([llength $sinks] / double($free_running_group)))}]
-set group_size [expr {int(ceil([llength $sinks] / double($group_count)))}]
-set microns [[ord::get_db_block] getDbUnitsPerMicron]
-for {set group 0} {$group < $group_count} {incr group} {
-  set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-  set pins {}
-  set x 0
-  set y 0
-  foreach member $members {
-    lappend pins [get_pins [lindex $member 0]]
-    set x [expr {$x + [lindex $member 1]}]
-    set y [expr {$y + [lindex $member 2]}]
+
+# Nets below the branch buffer, through the tree builder's buffers
+set free_nets [list $branch_net]
+for {set index 0} {$index < [llength $free_nets]} {incr index} {
+  foreach pin [get_pins -of_objects [lindex $free_nets $index] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend free_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
   }
-  set location [list [expr {$x / double([llength $members]) / $microns}] \
-    [expr {$y / double([llength $members]) / $microns}]]
-  insert_buffer -buffer_cell $free_running_leaf_buffer -net [get_full_name $branch_net] -load_pins $pins \
-    -location $location -buffer_name free_running_leaf_$group -net_name free_running_leaf_$group
+}
+split_free_running_net $branch_net free_running_leaf
+set level 0
+foreach net [lrange $free_nets 1 end] {
+  split_free_running_net $net free_running_delay_leaf_[incr level]
 }
 detailed_placement
 
