@@ -242,7 +242,10 @@ The root gate and the group gates are SLVT cells (ICGx4 and ICGx2), and the part
 tree uses SLVT buffers. With RVT cells the mean register arrival was 540 ps at SS, which
 leaves no room for the H-tree within the 595 ps insertion limit. The clock pin drives the
 root gate directly, and the free-running registers get a buffer of their own that the
-tree builder delays to the gated registers' arrival.
+tree builder delays to the gated registers' arrival. Below that buffer, the tree
+builder's own delay buffers included, every net is split by height into groups of at
+most 12 registers, each behind a BUFx12f at its centre, which holds the clock-pin slew
+of the ``cfg_*`` pin registers under the 60 ps limit at TT.
 
 Reset synchronizers
 -------------------
