@@ -47,9 +47,7 @@ set_propagated_clock [all_clocks]
 # The tree builder balances the free-running branch at its buffer but builds nothing below it.
 # In run P3 that buffer drove 47 registers spread over 70 um, with 80 ps of clock-pin slew at
 # TT. The registers are split by height into groups, each behind a buffer at its centre, which
-# adds about 15 ps to their arrival. The tree builder can also put a delay buffer on the branch
-# to balance it, and in run P7 one such buffer drove 35 of the pin registers over 63 um with
-# 79 ps of slew at TT, so every net below the branch buffer is split the same way.
+# adds about 15 ps to their arrival.
 proc split_free_running_net {net prefix} {
   global free_running_group free_running_leaf_buffer
   set sinks {}
@@ -78,24 +76,79 @@ proc split_free_running_net {net prefix} {
   }
 }
 
+# The tree builder can also put a delay buffer on the branch. In run P7 one BUFx24 drove 35 of
+# the pin registers over 63 um with 79 ps of slew at TT, and a leaf buffer behind it made them
+# so late that the skew trim moved them back. Such a buffer is copied instead, one copy for each
+# group by height at the group's centre, which keeps the arrival that the tree builder set.
+proc copy_delay_buffer {net prefix} {
+  global free_running_group
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$driver eq "" || [llength $sinks] <= $free_running_group} {
+    return
+  }
+  set sinks [lsort -integer -index 2 $sinks]
+  set group_count [expr {int(ceil([llength $sinks] / double($free_running_group)))}]
+  set group_size [expr {int(ceil([llength $sinks] / double($group_count)))}]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    if {$group == 0} {
+      $buffer setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_$group]
+    set copy_net [odb::dbNet_create $block ${prefix}_net_$group]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+
 set branch_buffer [get_cells free_running_clock_buffer*]
 set branch_net [get_nets -of_objects [get_pins -of_objects $branch_buffer -filter "direction == output"]]
 
 # Nets below the branch buffer, through the tree builder's buffers
-set free_nets [list $branch_net]
+set free_nets [list [get_full_name $branch_net]]
 for {set index 0} {$index < [llength $free_nets]} {incr index} {
-  foreach pin [get_pins -of_objects [lindex $free_nets $index] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets [lindex $free_nets $index]] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend free_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend free_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     }
   }
 }
 split_free_running_net $branch_net free_running_leaf
 set level 0
-foreach net [lrange $free_nets 1 end] {
-  split_free_running_net $net free_running_delay_leaf_[incr level]
+foreach net_name [lrange $free_nets 1 end] {
+  copy_delay_buffer [[ord::get_db_block] findNet $net_name] free_running_delay_[incr level]
 }
+global_connect
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
