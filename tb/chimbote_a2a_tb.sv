@@ -9,7 +9,7 @@ module chimbote_a2a_tb;
   localparam int CONTEXTS = 64;
   localparam int ROWS = 64;
   localparam int MAX_RANKS = 4;
-  localparam int MAX_RECORDS = 40000;
+  localparam int MAX_RECORDS = 100000;
   localparam int MAX_VERSIONS = 8;
   localparam int ERROR_LIMIT = 20;
   localparam int RESET_SETTLE_CYCLES = 16;  // core reset has reached every port register
@@ -1812,7 +1812,7 @@ module chimbote_a2a_tb;
     status_depth = 1;
   endtask
 
-  // FULL RATE STREAMS ON ONE PORT
+  // FULL RATE STREAMS ON EVERY PORT
 
   localparam int QUEUE_ROUNDS = 8;
   localparam int QUEUE_FIRST_DEST = 8;
@@ -1822,10 +1822,24 @@ module chimbote_a2a_tb;
   localparam int RANDOM_STREAM_RECORDS = 10000;
   localparam int RANDOM_STREAM_SEED = 233;  // the Release 1.0 RTL stalls record 2238 of it
 
+  int stream_length [PORTS];
+
   function automatic logic [63:0] single_rank_record(input int rank);
     logic [63:0] experts;
     for (int i = 0; i < 8; i++) begin
       experts[8*i +: 8] = 8'(rank);
+    end
+    return experts;
+  endfunction
+
+  // Ranks in merge order, repeated over the eight experts
+  function automatic logic [63:0] ranks_record(input int count, input int first, input int second,
+                                                input int third, input int fourth);
+    logic [63:0] experts;
+    int ranks [4];
+    ranks = '{first, second, third, fourth};
+    for (int i = 0; i < 8; i++) begin
+      experts[8*i +: 8] = 8'(ranks[i % count]);
     end
     return experts;
   endfunction
@@ -1842,22 +1856,29 @@ module chimbote_a2a_tb;
     end
   endtask
 
-  // The port's script is offered in every cycle, and every record must follow the one before by
-  // exactly two cycles (interface, Valid and ready)
-  task automatic run_stream(input int port);
-    int records;
-    records = script[port].size();
+  // Every port offers its own script in every cycle, and every record must follow the one
+  // before on its port by exactly two cycles (interface, Valid and ready)
+  task automatic run_streams();
+    int longest;
     set_ready(READY_HIGH);
-    stream_records[port] = 0;
-    stream_longest_gap[port] = 0;
-    stream_watch[port] = 1'b1;
-    offer_mode[port] = OFFER_SCRIPT;
-    wait_offers_taken(4 * records + 200);
-    stream_watch[port] = 1'b0;
-    $display("port %0d took %0d stream records, longest gap %0d cycles", port, stream_records[port],
-             stream_longest_gap[port]);
-    if (stream_records[port] != records) begin
-      fail($sformatf("port %0d took %0d of its %0d stream records", port, stream_records[port], records));
+    longest = 0;
+    for (int port = 0; port < port_total; port++) begin
+      stream_length[port] = script[port].size();
+      stream_records[port] = 0;
+      stream_longest_gap[port] = 0;
+      longest = (stream_length[port] > longest) ? stream_length[port] : longest;
+    end
+    stream_watch = '1;
+    set_offers(OFFER_SCRIPT);
+    wait_offers_taken(4 * longest + 200);
+    stream_watch = '0;
+    for (int port = 0; port < port_total; port++) begin
+      $display("port %0d took %0d stream records, longest gap %0d cycles", port, stream_records[port],
+               stream_longest_gap[port]);
+      if (stream_records[port] != stream_length[port]) begin
+        fail($sformatf("port %0d took %0d of its %0d stream records", port, stream_records[port],
+                       stream_length[port]));
+      end
     end
   endtask
 
@@ -1866,23 +1887,26 @@ module chimbote_a2a_tb;
   // bank 0 regions within 32 cycles, and bank 0 reads them one at a time. The next record has
   // ranks 20 to 23, which need four banks while their bank 0 regions still wait for their reads,
   // and records to destinations 0 to 7 follow it. At TIMEOUT 1023 every round ends by count.
-  task automatic bank_queue_stream(input int port);
+  task automatic bank_queue_stream();
     load_expert_rows();
     set_timeout(QUEUE_TIMEOUT);
-    for (int record_number = 0; record_number < QUEUE_ROUNDS * QUEUE_DESTS; record_number++) begin
-      script[port].push_back(single_rank_record(QUEUE_FIRST_DEST + record_number % QUEUE_DESTS));
+    for (int port = 0; port < port_total; port++) begin
+      for (int record_number = 0; record_number < QUEUE_ROUNDS * QUEUE_DESTS; record_number++) begin
+        script[port].push_back(single_rank_record(QUEUE_FIRST_DEST + record_number % QUEUE_DESTS));
+      end
+      script[port].push_back(ranks_record(4, 20, 21, 22, 23));
+      for (int record_number = 0; record_number < QUEUE_TAIL; record_number++) begin
+        script[port].push_back(single_rank_record(record_number % 8));
+      end
     end
-    script[port].push_back({8'd23, 8'd22, 8'd21, 8'd20, 8'd23, 8'd22, 8'd21, 8'd20});
-    for (int record_number = 0; record_number < QUEUE_TAIL; record_number++) begin
-      script[port].push_back(single_rank_record(record_number % 8));
-    end
-    run_stream(port);
+    run_streams();
     drain(timeout_value + 500);
   endtask
 
-  // Half the records name eight random experts, half four distinct random ranks. +stream_seed
-  // replaces the stream's seed.
-  task automatic random_stream(input int port);
+  // Half the records name eight random experts, half four distinct random ranks. Port p draws its
+  // stream from the seed plus p, so port 0 has the stream that stalled Release 1.0. +stream_seed
+  // replaces the seed.
+  task automatic random_stream();
     int stream_seed;
     int ranks [4];
     bit repeated;
@@ -1890,34 +1914,34 @@ module chimbote_a2a_tb;
     if (!$value$plusargs("stream_seed=%d", stream_seed)) begin
       stream_seed = RANDOM_STREAM_SEED;
     end
-    $display("random stream on port %0d, seed %0d", port, stream_seed);
-    void'($urandom(stream_seed));
+    $display("random streams on every port, seed %0d", stream_seed);
     load_expert_rows();
     set_timeout(TIMEOUT_RESET);
-    for (int record_number = 0; record_number < RANDOM_STREAM_RECORDS; record_number++) begin
-      if ($urandom_range(1) == 0) begin
-        for (int i = 0; i < 8; i++) begin
-          experts[8*i +: 8] = 8'($urandom_range(DESTINATIONS - 1));
-        end
-      end else begin
-        for (int k = 0; k < 4; k++) begin
-          do begin
-            ranks[k] = $urandom_range(DESTINATIONS - 1);
-            repeated = 1'b0;
-            for (int j = 0; j < k; j++) begin
-              if (ranks[j] == ranks[k]) begin
-                repeated = 1'b1;
+    for (int port = 0; port < port_total; port++) begin
+      void'($urandom(stream_seed + port));
+      for (int record_number = 0; record_number < RANDOM_STREAM_RECORDS; record_number++) begin
+        if ($urandom_range(1) == 0) begin
+          for (int i = 0; i < 8; i++) begin
+            experts[8*i +: 8] = 8'($urandom_range(DESTINATIONS - 1));
+          end
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            do begin
+              ranks[k] = $urandom_range(DESTINATIONS - 1);
+              repeated = 1'b0;
+              for (int j = 0; j < k; j++) begin
+                if (ranks[j] == ranks[k]) begin
+                  repeated = 1'b1;
+                end
               end
-            end
-          end while (repeated);
+            end while (repeated);
+          end
+          experts = ranks_record(4, ranks[0], ranks[1], ranks[2], ranks[3]);
         end
-        for (int i = 0; i < 8; i++) begin
-          experts[8*i +: 8] = 8'(ranks[i % 4]);
-        end
+        script[port].push_back(experts);
       end
-      script[port].push_back(experts);
     end
-    run_stream(port);
+    run_streams();
     drain(timeout_value + 500);
   endtask
 
@@ -1933,7 +1957,7 @@ module chimbote_a2a_tb;
     end
     drain(2000);
     check_counter(0, single_rank);
-    random_stream(5);
+    random_stream();
     status_depth = 0;
   endtask
 
@@ -2048,7 +2072,7 @@ module chimbote_a2a_tb;
     drain(2000);
     bank_three_rounds();
     preferred_banks_apart();
-    bank_queue_stream(2);
+    bank_queue_stream();
     status_depth = 0;
   endtask
 
