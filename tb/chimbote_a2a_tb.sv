@@ -1903,6 +1903,47 @@ module chimbote_a2a_tb;
     drain(timeout_value + 500);
   endtask
 
+  // Records of three ranks in which each of destinations 8 to 23 comes first, second and third in
+  // turn, so that every one of them keeps a region in each of banks 0, 1 and 2. At the end of a
+  // round rank 25 comes first and then second, and rank 24 first. The eighth round fills all
+  // these regions within 36 cycles and the three read streams fall behind, so the last to fill
+  // are still closed when three split records follow. Ranks 24, 25 and 23 can then take only
+  // banks 1, 2 and 3 in that order, which sets rank 22 aside. In the next two records ranks 21,
+  // 20, 19 and 18 have only bank 3 free, which sets aside rank 20 beside the fresh rank 26 and
+  // rank 18 behind rank 19.
+  localparam int SPLIT_ONE_BANK_RANK = 24;
+  localparam int SPLIT_TWO_BANK_RANK = 25;
+  localparam int SPLIT_FRESH_RANK = 26;
+  localparam int SPLIT_TAIL = 64;
+
+  task automatic split_queue_stream();
+    int rank [QUEUE_DESTS];
+    load_expert_rows();
+    set_timeout(QUEUE_TIMEOUT);
+    for (int j = 0; j < QUEUE_DESTS; j++) begin
+      rank[j] = QUEUE_FIRST_DEST + j;
+    end
+    for (int port = 0; port < port_total; port++) begin
+      for (int round = 0; round < QUEUE_ROUNDS; round++) begin
+        script[port].push_back(ranks_record(1, rank[0], 0, 0, 0));
+        script[port].push_back(ranks_record(2, rank[1], rank[0], 0, 0));
+        for (int j = 2; j < QUEUE_DESTS; j++) begin
+          script[port].push_back(ranks_record(3, rank[j], rank[j - 1], rank[j - 2], 0));
+        end
+        script[port].push_back(ranks_record(3, SPLIT_TWO_BANK_RANK, rank[15], rank[14], 0));
+        script[port].push_back(ranks_record(3, SPLIT_ONE_BANK_RANK, SPLIT_TWO_BANK_RANK, rank[15], 0));
+      end
+      script[port].push_back(ranks_record(4, SPLIT_ONE_BANK_RANK, SPLIT_TWO_BANK_RANK, rank[15], rank[14]));
+      script[port].push_back(ranks_record(3, rank[13], SPLIT_FRESH_RANK, rank[12], 0));
+      script[port].push_back(ranks_record(2, rank[11], rank[10], 0, 0));
+      for (int record_number = 0; record_number < SPLIT_TAIL; record_number++) begin
+        script[port].push_back(single_rank_record(record_number % 8));
+      end
+    end
+    run_streams();
+    drain(timeout_value + 500);
+  endtask
+
   // Half the records name eight random experts, half four distinct random ranks. Port p draws its
   // stream from the seed plus p, so port 0 has the stream that stalled Release 1.0. +stream_seed
   // replaces the seed.
@@ -2073,6 +2114,7 @@ module chimbote_a2a_tb;
     bank_three_rounds();
     preferred_banks_apart();
     bank_queue_stream();
+    split_queue_stream();
     status_depth = 0;
   endtask
 
