@@ -2101,6 +2101,126 @@ module chimbote_a2a_tb;
     end
   endtask
 
+  // Within a round every rank keeps its fullest region, whatever its place in the merge order,
+  // since its regions in the other banks are still empty. The first record of a round spreads
+  // four fresh ranks over the four banks, and seven more name the same ranks in other orders,
+  // so that the ranks take each assignment to banks in turn and all 24 come up in four rounds.
+  // A fifth round does the same with three ranks. Each round leaves as one full beat per rank
+  // and port, by count and long before TIMEOUT.
+  localparam int ORDER_ROW = 60;
+  localparam int ORDER_ROUNDS = 5;
+  localparam int ORDER_TOKENS = 8;
+
+  // Permutation number of count elements in lexicographic order
+  function automatic void nth_order(input int count, input int number, output int order [4]);
+    bit used [4];
+    int place_value;
+    int skip;
+    place_value = 1;
+    for (int k = 2; k < count; k++) begin
+      place_value = place_value * k;
+    end
+    used = '{default: 0};
+    for (int lane = 0; lane < count; lane++) begin
+      skip = number / place_value;
+      number = number % place_value;
+      place_value = (lane + 1 < count) ? place_value / (count - 1 - lane) : 1;
+      for (int k = 0; k < count; k++) begin
+        if (!used[k]) begin
+          if (skip == 0) begin
+            order[lane] = k;
+            used[k] = 1'b1;
+            break;
+          end
+          skip--;
+        end
+      end
+    end
+    for (int lane = count; lane < 4; lane++) begin
+      order[lane] = 0;
+    end
+  endfunction
+
+  task automatic preferred_banks_in_every_order();
+    int ranks [4];
+    int count;
+    int order [4];
+    string names;
+    bit repeated;
+    logic [27:0] row;
+    logic [63:0] experts;
+    logic [15:0] beats_before [PORTS];
+    logic [15:0] descriptors_before [PORTS];
+    int beats;
+    int descriptors;
+    int opened;
+    set_ready(READY_HIGH);
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      count = (round < ORDER_ROUNDS - 1) ? 4 : 3;
+      for (int k = 0; k < 4; k++) begin
+        do begin
+          ranks[k] = $urandom_range(DESTINATIONS - 1);
+          repeated = 1'b0;
+          for (int j = 0; j < k; j++) begin
+            if (ranks[j] == ranks[k]) begin
+              repeated = 1'b1;
+            end
+          end
+        end while (repeated);
+      end
+      row = {entry(1, ranks[3]), entry(1, ranks[2]), entry(1, ranks[1]), entry(1, ranks[0])};
+      register_write(ADDRESS_BROADCAST + 16'(ORDER_ROW), {4'd0, row});
+      for (int port = 0; port < port_total; port++) begin
+        table_rows[port][ORDER_ROW] = row;
+        beats_before[port] = beats_count[port];
+        descriptors_before[port] = descriptors_count[port];
+      end
+
+      // ranks spread, then asked in other orders
+      opened = cycle;
+      for (int token = 0; token < ORDER_TOKENS; token++) begin
+        if (token == 0) begin
+          nth_order(count, 0, order);
+        end else if (count == 4) begin
+          nth_order(count, ((ORDER_TOKENS - 1) * round + token - 1) % 24, order);
+        end else begin
+          nth_order(count, (token - 1) % 6, order);
+        end
+        for (int i = 0; i < 8; i++) begin
+          experts[8*i +: 8] = {6'(ORDER_ROW), 2'(order[i % count])};
+        end
+        for (int port = 0; port < port_total; port++) begin
+          offer_record(port, experts);
+        end
+        wait_offers_taken(100);
+      end
+
+      // every region sent by count
+      while (outstanding != 0 && cycle - opened < timeout_value) begin
+        @(posedge clk);
+      end
+      if (outstanding != 0) begin
+        fail($sformatf("%0d records of %0d ranks still outstanding %0d cycles after the first offer, where each rank keeps its fullest region and every region leaves full by count",
+                       outstanding, count, timeout_value));
+      end
+      drain(timeout_value + 300);
+
+      // one full beat per rank
+      names = $sformatf("%0d", ranks[0]);
+      for (int k = 1; k < count; k++) begin
+        names = {names, $sformatf(" %0d", ranks[k])};
+      end
+      for (int port = 0; port < port_total; port++) begin
+        beats = int'(beats_count[port] - beats_before[port]);
+        descriptors = int'(descriptors_count[port] - descriptors_before[port]);
+        if (beats != count || descriptors != count * ORDER_TOKENS) begin
+          fail($sformatf("port %0d sent %0d descriptors to dests %s in %0d beats, expected %0d beats of eight since no rank may leave its fullest region",
+                         port, descriptors, names, beats, count));
+        end
+      end
+    end
+  endtask
+
   task automatic run_four_destinations();
     // four distinct ranks, one per table entry
     four_ranks[0] = $urandom_range(DESTINATIONS - 1);
@@ -2113,6 +2233,7 @@ module chimbote_a2a_tb;
     drain(2000);
     bank_three_rounds();
     preferred_banks_apart();
+    preferred_banks_in_every_order();
     bank_queue_stream();
     split_queue_stream();
     status_depth = 0;
