@@ -834,11 +834,13 @@ partition where it stands, through the top. Its runs are these.
        of 128, prints ``FIGURE sustained_tokens_per_cycle`` (target 4.0) and gives
        the activity for power
    * - ``test=single_destination``
-     - full rate, every rank the same destination (target 4.0), and one port's seeded
-       random stream taken every second cycle
+     - full rate, every rank the same destination (target 4.0), and a seeded random
+       stream on every port taken every second cycle
    * - ``test=four_destinations``
-     - full rate, four fixed destinations (target 4.0), and one port's records taken
-       every second cycle while bank 0 reads sixteen full regions
+     - full rate, four fixed destinations (target 4.0), every assignment of ranks to
+       banks kept on every port, and records on every port taken every second cycle
+       while bank 0 reads sixteen full regions and while split tokens wait for three
+       read streams
    * - ``test=idle``
      - clock gating, last beats held by backpressure across the idle point, a lone
        record after a gap, a reset and a first record while the gate is closed
@@ -888,21 +890,65 @@ scoreboard names such a record. When ``reg_ack`` does not come in time, the benc
 ``tx1_ready`` so that the run can go on, and prints how many ``reg_clk`` cycles later the
 acknowledge came.
 
+Within a round a rank must keep its fullest region whatever its place in the merge
+order, since its regions in the other banks are still empty. We check this on every port
+in five rounds of ``test=four_destinations``. The first record of a round spreads fresh
+ranks over the banks, and seven more name the same ranks in other orders, so that four
+rounds of four ranks ask for all 24 assignments of ranks to banks and a fifth round asks
+for the six assignments of three ranks. Each round must leave by count, as one full beat
+per rank and port, within ``TIMEOUT``. When no assignment gives every rank its fullest
+region, the ranks compete and the specification leaves the choice to the RTL, so no
+check looks at it.
+
 With every ``txP_ready`` high and no register traffic a port must take exactly one
 record every second cycle (Chimbote-A2A interface, Valid and ready). We check this
-record by record on one port, and the bench fails every record that follows the one
-before by other than two cycles. At the end of ``test=four_destinations`` port 2 gets
-eight rounds of sixteen single-rank records for destinations 8 to 23 at ``TIMEOUT``
-1023, with tables that map expert x to rank x for x below 32. Each destination's first
-descriptor takes bank 0 and the rest follow it, so the eighth round fills sixteen bank 0
-regions within 32 cycles, and bank 0 reads them one at a time. The next record has
-ranks 20, 21, 22 and 23, which need four banks while their bank 0 regions wait for
-their reads, and 171 single-rank records for destinations 0 to 7 follow it.
+record by record on all eight ports at once. Each port is offered its own records in
+every cycle, and the bench fails every record that follows the one before on its port
+by other than two cycles. The partitions are alike, but a fault may sit in one of them
+alone, so every stream runs on every port.
 
-At the end of ``test=single_destination`` port 5 gets 10,000 records at ``TIMEOUT`` 256
-with the same tables, half with eight random experts below 32 and half with four
-distinct random ranks. The stream has a fixed seed of its own, chosen because the RTL
-frozen for Release 1.0 stalls in it, and ``+stream_seed`` replaces it.
+At the end of ``test=four_destinations`` every port gets eight rounds of sixteen
+single-rank records for destinations 8 to 23 at ``TIMEOUT`` 1023, with tables that map
+expert x to rank x for x below 32. Each destination's first descriptor takes bank 0 and
+the rest follow it, so the eighth round fills sixteen bank 0 regions within 32 cycles,
+and bank 0 reads them one at a time. The next record has ranks 20, 21, 22 and 23, which
+need four banks while their bank 0 regions wait for their reads, and 171 single-rank
+records for destinations 0 to 7 follow it.
+
+A second stream at the same ``TIMEOUT`` splits tokens of four, three and two ranks. Its
+records have three ranks, and each of destinations 8 to 23 comes first, second and
+third in turn, so every one of them keeps a region in each of banks 0, 1 and 2. At the
+end of a round rank 25 comes first and then second, and rank 24 first, so rank 25 keeps
+regions in banks 0 and 1 and rank 24 in bank 0. The eighth round fills all these
+regions within 36 cycles and the three read streams fall behind. The regions that
+filled last are still closed when three records follow, and each of them is split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ranks in merge order
+     - Banks free to each rank
+     - Split
+   * - 24, 25, 23, 22
+     - 1 to 3, 2 and 3, 3, 3
+     - 24, 25 and 23 take banks 1, 2 and 3, the one way to place them, and 22 is set
+       aside
+   * - 21, 26, 20
+     - 3, all, 3
+     - 21 and 26 take distinct banks and 20 is set aside
+   * - 19, 18
+     - 3, 3
+     - 19 takes bank 3 and 18 is set aside
+
+Sixty-four single-rank records for destinations 0 to 7 follow. The split records'
+descriptors must each arrive once, and every record must still follow the one before by
+two cycles.
+
+At the end of ``test=single_destination`` every port gets 10,000 records at ``TIMEOUT``
+256 with the same tables, half with eight random experts below 32 and half with four
+distinct random ranks. Port p draws its stream from a fixed seed plus p. The seed was
+chosen because the RTL frozen for Release 1.0 stalls in the stream it gives, now that of
+port 0, and ``+stream_seed`` replaces it.
 
 A lone descriptor must reach ``tx_valid`` between ``TIMEOUT`` and ``TIMEOUT`` + 286
 cycles after its record was accepted, under the conditions that Egress states. We hold
