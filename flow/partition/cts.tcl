@@ -52,6 +52,7 @@ proc split_free_running_net {net prefix} {
   global free_running_group free_running_leaf_buffer
   set sinks {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} continue
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
     lappend sinks [list [get_full_name $pin] $x $y]
   }
@@ -77,9 +78,10 @@ proc split_free_running_net {net prefix} {
 }
 
 # The tree builder can also put a delay buffer on the branch. In run P7 one BUFx24 drove 35 of
-# the pin registers over 63 um with 79 ps of slew at TT, and a leaf buffer behind it made them
-# so late that the skew trim moved them back. Such a buffer is copied instead, one copy for each
-# group by height at the group's centre, which keeps the arrival that the tree builder set.
+# the pin registers over 63 um with 79 ps of slew at TT, behind a leaf buffer that made them
+# about 60 ps late. Such a buffer stays on the branch net, outside the leaves, and is copied
+# for each group by height at the group's centre, which keeps the arrival that the tree
+# builder set.
 proc copy_delay_buffer {net prefix} {
   global free_running_group
   set block [ord::get_db_block]
