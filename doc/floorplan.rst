@@ -238,7 +238,7 @@ In the partition's own coordinates the units follow the record's path.
    :width: 450
    :alt: routed partition with the table column in the north-west corner and the four banks across the middle
 
-The picture shows the routed partition of run P4 without its lowest two metal layers.
+The picture shows the routed partition of run P10 without its lowest two metal layers.
 
 * The four table macros stand in a column near the ``rx`` pins in the north-west
   corner, with their pin edges facing east towards the lookup and merge logic.

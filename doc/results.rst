@@ -1,4 +1,7 @@
-The figures come from the runs named in the last column (see Runs). Timing after
+The figures come from the runs named in the last column (see Runs). Rows that name run
+P10 give the partition of the current RTL. Rows that name run T14 give the top and the
+flat design of commit 33f65de, before the table-access and split-token mends
+(Chimbote-A2A design review, R3-1 to R3-3), whose partition is run P6. Timing after
 routing is the sign-off command's or the flat timing script's, with extracted parasitics
 at SS and FF. Every path through an SRAM uses its typical-only Liberty with a 10% derate,
 so those paths are estimates.
@@ -20,8 +23,8 @@ so those paths are estimates.
      - bench ``test=single_destination``, ``test=four_destinations``
    * - Partition setup and hold, both modes, SS and FF
      - 35 ps and 10 ps uncertainty
-     - setup +24.8 ps, hold +0.6 ps at FF
-     - P6 and T14, sign-off (SIGNOFF PASS)
+     - setup +20.1 ps, hold +3.4 ps at FF
+     - P10, sign-off (SIGNOFF PASS)
    * - Top setup and hold, both modes, SS, TT and FF
      - 35 ps and 10 ps uncertainty
      - setup +6.9 ps at SS, hold +5.5 ps at FF, met at every corner in both modes
@@ -32,8 +35,8 @@ so those paths are estimates.
      - T14, flat timing script
    * - Partition utilization
      - 54%
-     - 53.82% of the 12,717 um2 core
-     - P6 and T14, utilization script
+     - 54.62% of the 12,717 um2 core, over the limit (run P6 53.82%)
+     - P10, utilization script
    * - Plain channels
      - at most 12 um
      - 4.97 to 10.15 um (18 gaps)
@@ -52,9 +55,9 @@ so those paths are estimates.
      - T14, clock script
    * - Clock skew
      - at most 100 ps
-     - 122.0 ps flat at SS with OCV; the partition's own registers 89.1 ps at SS with
+     - 122.0 ps flat at SS with OCV; the partition's own registers 71.8 ps at SS with
        OCV in its slow view
-     - T14, clock script; P6, partition view
+     - T14, clock script; P10, partition view
    * - Tap arrivals
      - within 20 ps
      - 14.2 ps at SS, 13.3 ps at TT and 12.8 ps at FF in the routed top's table, mean
@@ -62,32 +65,32 @@ so those paths are estimates.
      - T14, tap table and clock script
    * - Port registers' clock skew
      - at most 58.8 ps
-     - partition 33.8 ps; top 32.6 ps
-     - P6 and T14, sign-off
+     - partition 25.1 ps; top 32.6 ps
+     - P10 and T14, sign-off
    * - Idle standard-cell power
      - at most 15% of full load
      - 7.77% (7.857 mW idle, 101.140 mW full load, flat at SS, macros left out)
      - T14, idle power script
    * - Static IR drop
      - 2.0% top, 0.5% partition
-     - partition 0.370% (VDD) and 0.356% (VSS); top 1.56% (VDD) and 1.30% (VSS)
-     - P6 and T14, sign-off
+     - partition 0.370%; top 1.56% (VDD) and 1.30% (VSS)
+     - P10 and T14, sign-off
    * - Slew
      - 320 ps
      - met at both levels; the top's worst pin 318.9 ps at FF
-     - P6 and T14, sign-off
+     - P10 and T14, sign-off
    * - Partition clock-pin slew at TT
      - at most 60 ps
-     - 48.5 ps
-     - P5, sign-off
+     - 40.1 ps
+     - P10, sign-off
    * - Partition power on the workload
      - none
-     - 31.09 mW (SS, macros by Liberty only)
-     - P5, sign-off
+     - 31.16 mW (SS, macros by Liberty only)
+     - P10, sign-off
    * - Partition cells at synthesis
      - 66,000 (1.5 x 44,000)
-     - 36,133
-     - P4
+     - 36,797
+     - P7, whose synthesis run P10 uses
    * - Top cells at synthesis
      - 48,000 (1.5 x 32,000)
      - 15,924 without the partitions

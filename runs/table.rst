@@ -282,3 +282,60 @@ placement is the placer's routability estimate, not a global route.
      - as run T14
      - as run T14
      - t16_rebuild.rst
+   * - P7
+     - dispatch_partition
+     - 4c350ba
+     - from synthesis with the mended RTL, GDS, sign-off run (``SIGNOFF FAIL``, clocks:
+       port skew 60.5 ps, clock-pin slew 78.8 ps at TT)
+     - +19.6 (sign-off, extracted)
+     - 0
+     - +4.8 at FF (sign-off, extracted)
+     - none
+     - 0
+     - 5,415 without macros
+     - p7_mended_partition.rst
+   * - P8
+     - dispatch_partition
+     - 4987b3c
+     - run P7's placement, tree with leaves below the delay buffer, stopped in its ECO
+     - +18.4 (before the ECO)
+     - 0
+     - -2.7 at FF (before the ECO)
+     - none
+     - 0 (detailed route)
+     - not reached
+     - p7_mended_partition.rst
+   * - P9
+     - dispatch_partition
+     - 86fec40
+     - run P7's placement, tree with copies of the delay buffer, stopped in its ECO
+     - +21.3 (before the ECO)
+     - 0
+     - -1.0 at FF (before the ECO)
+     - none
+     - 0 (detailed route)
+     - not reached
+     - p7_mended_partition.rst
+   * - P10
+     - dispatch_partition
+     - acba82f
+     - run P7's placement, tree with the delay buffers outside the leaves, GDS, sign-off
+       run (``SIGNOFF PASS``)
+     - +20.1 (sign-off, extracted)
+     - 0
+     - +3.4 at FF (sign-off, extracted)
+     - none
+     - 0
+     - 5,401 without macros
+     - p7_mended_partition.rst
+   * - T17
+     - chimbote_a2a
+     - 4c350ba
+     - on run P7's partition, stopped in its detailed route
+     - -6.5 (route repair, estimated)
+     - -39.9 (route repair, estimated)
+     - -11.0 at FF (route repair, estimated)
+     - 0
+     - not reached
+     - not reached
+     - p7_mended_partition.rst
