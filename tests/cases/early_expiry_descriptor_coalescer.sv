@@ -13,6 +13,7 @@ module descriptor_coalescer
   // RESERVATIONS
   input  logic [BANKS-1:0]                           reserve_valid,
   input  logic [BANKS-1:0][DEST_BITS-1:0]            reserve_dest,
+  input  logic                                       decision_hold,
 
   // WRITES FROM THE OFFSET REGISTER
   input  logic [BANKS-1:0]                           write_valid,
@@ -44,6 +45,8 @@ module descriptor_coalescer
   logic [AGE_BITS-1:0]                              epoch;
   logic [AGE_BITS-1:0]                              expiry;
   logic [1:0]                                       decide_delay;
+  logic                                             decide_due;
+  logic                                             decide_deferred;
   logic                                             decide;
   logic [BANKS-1:0][DESTINATIONS-1:0][3:0]          written;
   logic [BANKS-1:0][DESTINATIONS-1:0]               decided;
@@ -65,8 +68,11 @@ module descriptor_coalescer
   // tick count at which it expires, which costs one comparator per region, not a counter.
   // The send decision follows the expiry by two edges: a token that looked a region up before
   // the expiry was visible commits at most two edges later and still joins the closing round.
+  // A set-aside rank commits one edge later still, so a decision due while it waits is taken
+  // one cycle later. Set-aside ranks never wait in two consecutive cycles.
   assign tick = tick_phase == 3'd7;
-  assign decide = decide_delay[1];
+  assign decide_due = decide_delay[1] | decide_deferred;
+  assign decide = decide_due & ~decision_hold;
   assign expiry = epoch + AGE_BITS'(tick) + timeout_units - AGE_BITS'(1);
 
   always_ff @(posedge clk) begin
@@ -74,12 +80,14 @@ module descriptor_coalescer
       tick_phase <= '0;
       epoch <= '0;
       decide_delay <= '0;
+      decide_deferred <= 1'b0;
     end else begin
       tick_phase <= tick_phase + 3'd1;
       if (tick) begin
         epoch <= epoch + 1'b1;
       end
       decide_delay <= {decide_delay[0], tick};
+      decide_deferred <= decide_due & decision_hold;
     end
   end
 
