@@ -618,7 +618,8 @@ takes each resource in turn.
 The claim has one limit. A token still waits, and the port stalls, when some rank
 has no region with a free slot in any bank, or when the ranks other than the last
 cannot take distinct banks. Nothing in the design rules that case out at full rate.
-No bench run has reached it, and the claim holds only as long as traffic does not.
+No bench run reaches it, so the claim is measured for the bench's traffic and
+is not proved for every traffic.
 
 The bench measures the claim in the runs ``test=workload``, ``test=single_destination``
 and ``test=four_destinations``.

@@ -57,7 +57,58 @@ on the extracted wires.
        leaf's net; stopped in its ECO stage
    * - P10
      - the delay buffer and its copies stay on the branch net, outside the leaves
-     - see below
+     - no register moved by the trim, whole sign-off run passed
+
+Run P10 keeps the tree builder's delay buffer and two copies of it on the branch net,
+each driving 12 registers by height, while the branch net's own registers go behind
+leaf buffers as before. The skew trim found nothing to move::
+
+   P8  round 1: 5486 registers, mean 247.6 ps, 221.5 to 316.2 ps, skew 94.7 ps
+   P9  round 1: 5486 registers, mean 248.2 ps, 221.8 to 301.2 ps, skew 79.4 ps
+   P10 round 1: 5486 registers, mean 246.7 ps, 220.3 to 271.7 ps, skew 51.5 ps
+
+Its whole sign-off run ended::
+
+   SIGNOFF PASS dispatch_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P6
+     - P7
+     - P10
+   * - Setup at SS, hold at FF (sign-off)
+     - +24.8 ps, +0.6 ps
+     - +19.6 ps, +4.8 ps
+     - +20.1 ps, +3.4 ps
+   * - Port registers' clock skew (limit 58.8 ps)
+     - 33.8 ps
+     - 60.5 ps
+     - 25.1 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 48.5 ps (P5)
+     - 78.8 ps
+     - 40.1 ps
+   * - Registers in the slow view's latency report, early to late with OCV
+     - 89.1 ps
+     - not read
+     - 71.8 ps (179.6 to 251.4 ps)
+   * - Utilization (limit 54%)
+     - 53.82%
+     - 54.73%
+     - 54.62%
+   * - Logic cell area
+     - 5,299 um2
+     - 5,415 um2
+     - 5,401 um2
+   * - Mutants caught, all and control
+     - 29 of 30, control not recorded
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+Run P10 took 34 minutes from the tree stage to GDS, and its sign-off run 16 minutes,
+beside the top's first stages.
 
 Top run T17
 -----------
