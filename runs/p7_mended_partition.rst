@@ -118,8 +118,8 @@ top flow's new eight threads. It routed globally without overflow, and its route
 repair left setup at -6.5 ps and hold at -11.0 ps at FF on eight endpoints each,
 where the flow's ECO rounds take over::
 
-   before repair: slow setup: worst 88.7 ps, total 0.0 ps over 0 endpoints
-   before repair: fast hold: worst -52.0 ps, total -17949.3 ps over 1343 endpoints
+   slow setup: worst 88.7 ps, total 0.0 ps over 0 endpoints
+   fast hold: worst -52.0 ps, total -17949.3 ps over 1343 endpoints
    after repair: slow setup: worst -6.5 ps, total -39.9 ps over 8 endpoints
    after repair: fast hold: worst -11.0 ps, total -71.3 ps over 8 endpoints
 

@@ -339,3 +339,14 @@ placement is the placer's routability estimate, not a global route.
      - not reached
      - not reached
      - p7_mended_partition.rst
+   * - T18
+     - chimbote_a2a
+     - acba82f
+     - on run P10's partition, third ECO round, stopped in the trunk stage
+     - -30.6 (after the third round's route, extracted)
+     - -339.6 (after the third round's route, extracted)
+     - -15.5 at FF (after the third round's route, extracted)
+     - 0
+     - 0 (third round's route)
+     - not reached
+     - t18_mended_top.rst
