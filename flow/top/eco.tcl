@@ -52,10 +52,20 @@ set snapshot [design_snapshot]
 source flow/top/fixed_pins.tcl
 set fixed_pin_nets [hold_fixed_pin_nets]
 repair_design -slew_margin 15 -cap_margin 10
+# The setup repair's first resize crashed in run T18's sixth round, where repair_design had
+# changed nothing before it (signal 11 in the global router's callback of swapMaster). A round
+# with ECO_ROUTER_INIT loads the global router's nets ahead of the repair.
+set router_init [expr {[info exists ::env(ECO_ROUTER_INIT)] && $::env(ECO_ROUTER_INIT)}]
+if {$router_init} {
+  global_route -start_incremental
+}
 # Buffer removal estimates the net on its global route, which the routed
 # database does not have, and crashed in the fifth round of run T11 (signal 11
 # in GlobalRouter::getPinGridPositions).
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+if {$router_init} {
+  global_route -end_incremental
+}
 if {[info exists ::env(ECO_SLEW_SPLIT)] && $::env(ECO_SLEW_SPLIT)} {
   source flow/top/slew_split.tcl
   split_slow_nets $eco_reports/eco_slew_before.rpt BUFx12f_ASAP7_75t_R $eco_reports/slew_split.txt

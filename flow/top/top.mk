@@ -253,7 +253,9 @@ $(TOP_BUILD)/eco6/5_9_tree.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
 	TREE_INPUT=$< TREE_OUTPUT=$@ TREE_SLEW_REPORT=$(TOP_BUILD)/eco5/eco_slew_after.rpt $(TOP_STEP_ENV) $(TOP_OPENROAD) \
 	  flow/top/tree_slew.tcl > $(@:.odb=.log) 2>&1 || { tail -30 $(@:.odb=.log); exit 1; }
 
-TOP_ECO_SIXTH := ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18
+# The sixth round's balance may leave every group as it is, and its setup repair is then
+# the first edit of the session (see eco.tcl).
+TOP_ECO_SIXTH := ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18 ECO_ROUTER_INIT=1
 $(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES),$(TOP_ECO_SIXTH))
 	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,$(TOP_ECO_SIXTH))
 
