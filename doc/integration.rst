@@ -9,10 +9,10 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The figures below come from the partition of run P6 and the top of run T14, and each
-names its run. Run T14 is run T13's top, which ``make`` rebuilt in one piece, with one
-more ECO round on its port paths. Figures marked *hand-off* were taken by the hand-off
-sessions from those databases. Section Open items lists what still misses. The views are made by ``make handoff`` and listed with
+The figures below come from the partition of run P10 and the top of run T18, the layout
+of the current RTL, and each names its run. The top of run T18 misses its port budgets on
+the ``txP_ready`` inputs and is not signed off (section Open items). Figures marked
+*hand-off* were taken by the hand-off sessions from those databases. The views are made by ``make handoff`` and listed with
 their checksums in the hand-off's manifest.
 
 Views
@@ -58,12 +58,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T14). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T18). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T14)
+.. list-table:: Pins by edge (run T18)
    :header-rows: 1
 
    * - Edge
@@ -94,7 +94,7 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T14)
+.. list-table:: Port columns on the north and south edges (x in um, run T18)
    :header-rows: 1
 
    * - Ports
@@ -166,13 +166,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P6 and T14,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P10 and T18,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P6 and T14, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P10 and T18, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -181,56 +181,57 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,272.4
-     - 1,183.5
-     - 351.2
-     - 265.8
+     - 1,282.3
+     - 1,193.6
+     - 334.8
+     - 262.9
    * - ``rxP_data``
-     - 1,340.4
-     - 1,392.1
-     - 309.5
-     - 268.0
+     - 1,308.5
+     - 1,371.3
+     - 300.1
+     - 272.0
    * - ``txP_ready``
-     - 1,276.2
-     - 1,313.9
-     - 334.4
-     - 287.5
+     - 1,263.0
+     - 1,302.3
+     - 382.5
+     - 315.3
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 9,728.8
-     - 9,852.2
+     - 9,729.5
+     - 9,853.6
      - none
      - none
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P6 and T14, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P10 and T18, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 748.7 to 762.6
-     - 480.5 to 493.1
+     - 751.9 to 771.6
+     - 481.4 to 499.5
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 701.9 to 850.3
-     - 460.1 to 533.2
+     - 657.7 to 763.9
+     - 432.9 to 498.1
    * - ``reg_ack``, ``reg_rdata``
-     - 392.0 to 511.0
-     - 202.4 to 252.5
+     - 360.8 to 496.3
+     - 188.1 to 251.7
 
-Because the block's registers are clocked 346 to 572 ps after the pin edge on average
-(section Clocks), the ``clk`` inputs must stay stable for up to 352 ps after it. The register
-port's inputs have no hold requirement, since they may change up to 2 ps (FF) to 17 ps (SS)
-before the edge. The views agree with the flat timing within 6.1 ps for setup at SS, 3.4 ps
-at TT and 2.4 ps at FF, and within 34.5 ps for hold at SS, 25.1 ps at TT and 19.5 ps at FF
-(run T14). The check allows
+Because the block's registers are clocked 347 to 576 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 383 ps after it. The register
+port's inputs have no hold requirement, since they may change up to 2 ps (FF) to 18 ps (SS)
+before the edge. The views agree with the flat timing within 6.6 ps for setup at SS, 3.6 ps
+at TT and 2.6 ps at FF, and within 34.6 ps for hold at SS, 25.4 ps at TT and 19.8 ps at FF
+(run T18). The check allows
 15 ps, and 5% more of the figure for hold. A view of the wrong corner fails it: the fast
 view timed against the flat SS netlist differs on 5,067 port checks, worst by 320.4 ps on
 ``tx6_valid`` setup (run T11).
 A view keeps one delay per arc, taken from the late timing, so its clock to output in a hold
 check is up to about 4% later than the flat early timing. The views hold nominal delays and
 no OCV derate, which the switch's own constraints must add. The figures file beside the SS
-view reads setup at +9.4 ps where sign-off reads +6.9 ps (run T14), since its session reads
-the constraints before the parasitics and the port budgets then count from another register.
+view reads setup at +5.0 ps where sign-off reads -7.4 ps, and the one beside the FF view
+reads hold at -35.7 ps where sign-off reads -16.7 ps (run T18), since its session reads the
+constraints before the parasitics and the port budgets then count from other registers.
 Read the other way round in run T12, the session's slack agreed with sign-off but the SS
 view moved by up to 57.1 ps against flat timing and failed the check, so the views are
 written as before.
@@ -254,40 +255,40 @@ clocks must run during any reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 571.9
-     - 426.7
-     - 346.1
-     - T14, hand-off
+     - 576.4
+     - 428.9
+     - 346.6
+     - T18, hand-off
    * - ``reg_clk`` mean register arrival
-     - 121.7
-     - 88.5
-     - 69.0
-     - T14, hand-off
+     - 117.2
+     - 86.1
+     - 67.7
+     - T18, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 343.4
-     - 279.6
-     - 247.5
-     - T14, tap table
+     - 334.0
+     - 270.9
+     - 239.0
+     - T18, tap table
    * - spread of the eight taps
-     - 14.2
-     - 13.3
-     - 12.8
-     - T14, tap table
+     - 20.0
+     - 18.7
+     - 18.2
+     - T18, tap table
    * - partition's mean register arrival below its clock pin
-     - 206.5
-     - 165.0
-     - 144.1
-     - P6, partition views
+     - 220.5
+     - 175.3
+     - 152.6
+     - P10, partition views
 
 The hand-off figures start from an ideal edge at the pin, as the Liberty views do. The final
 stage's start from the BUFx4 that the SDC puts on every input, clock pins included.
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
-levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 675.6 ps after
-the pin edge, and the skew is 122.0 ps (runs P6 and T14, flat clock script). The
-partitions' registers arrive at 553.6 to 630.3 ps, the top's at 602.4 to 675.6 ps and the
-counter macros at 561.2 to 652.9 ps. The mean arrival moves by about 226 ps between SS and
-FF, and each corner's Liberty view carries its own.
+levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 702.8 ps after
+the pin edge, the skew is 142.3 ps and the taps lie within 21.1 ps (runs P10 and T18, flat
+clock script). The partitions' registers arrive at 560.5 to 624.2 ps, the top's at 598.1
+to 702.8 ps and the counter macros at 571.2 to 668.7 ps. The mean arrival moves by about
+230 ps between SS and FF, and each corner's Liberty view carries its own.
 
 Resets
 ------
@@ -366,14 +367,14 @@ Power
      - Value
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
-     - 101.140 mW
-     - P6 and T14, idle power script
+     - 102.340 mW
+     - P10 and T18, idle power script
    * - standard-cell power idle, root gate closed
-     - 7.857 mW, 7.77% of full load against at most 15%
-     - P6 and T14, idle power script
+     - 8.126 mW, 7.94% of full load against at most 15%
+     - P10 and T18, idle power script
    * - one partition on the workload, SS, macros by Liberty only
-     - 31.08 mW
-     - P6, sign-off
+     - 31.16 mW
+     - P10, sign-off
    * - SRAM power assumed for the drop analysis
      - 8.4 mW per partition, 9.6 mW in the top
      - specification
@@ -382,22 +383,22 @@ Power
      - specification, section Budgets
    * - static IR drop, top
      - 1.56% on VDD, 1.30% on VSS, against 2.0%
-     - T14, sign-off
+     - T18, sign-off
    * - static IR drop, partition
      - 0.370% on VDD, 0.356% on VSS, against 0.5%
-     - P6, sign-off
+     - P10, sign-off
 
 Power enters through bumps on M9. The bump sites lie on a 40 um grid of 15 columns and 7
 rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only power, in
 2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
 three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
 VSS feed points, which the hand-off lists as the bump points the grid was judged with
-(``chimbote_a2a_power_sources.toml``, run T14). The LEF abstract gives the M9 straps as the
+(``chimbote_a2a_power_sources.toml``, run T18). The LEF abstract gives the M9 straps as the
 supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
 that feeds the straps at those points.
 
 The worst drop on VDD is 10.9 mV (1.56%) at the counter macro
-``u_offset_allocator.u_counter_ram_1`` in the spine (run T14, sign-off).
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T18, sign-off).
 The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
 floorplan, section Power grid.
 
@@ -411,7 +412,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P6 and T14, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P10 and T18, hand-off)
    :header-rows: 1
 
    * - Chain
@@ -422,13 +423,13 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
      - Through
    * - 0 to 3
      - ``clk``
-     - 5,444 each
+     - 5,480 (chains 0 and 2) or 5,484 (1 and 3)
      - true
      - 4 each, one per partition
      - partitions 0, 1, 2, 3, chain k of each
    * - 4 to 7
      - ``clk``
-     - 5,444 each
+     - 5,480 (chains 4 and 6) or 5,484 (5 and 7)
      - true
      - 4 each, one per partition
      - partitions 4, 5, 6, 7, chain k - 4 of each
@@ -451,33 +452,40 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
      - none
      - the register side
 
-Each partition chain holds 1,361 flops. A pattern shifted in at ``scan_in[c]`` leaves
-``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
+Partition chains 0 and 2 hold 1,370 flops and chains 1 and 3 hold 1,371. A pattern
+shifted in at ``scan_in[c]`` leaves ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays (run T14). Flat at SS in ``shift`` setup passes by 840.2 ps and
-hold by 8.9 ps, and at FF hold passes by 2.4 ps, as in ``func`` (runs P6 and T14, flat
-timing script). The top's own sign-off meets hold in ``shift`` at every corner (run T14).
+netlists, without delays (run T18). Flat at SS in ``shift`` setup passes by 828.4 ps and
+hold by 18.0 ps, and at FF hold passes by 2.7 ps, as in ``func`` (runs P10 and T18, flat
+timing script). The top's own sign-off misses hold in ``shift`` at FF by 16.7 ps on the
+``txP_ready`` inputs, as in ``func``, and meets it everywhere else (run T18).
 
 Open items
 ----------
 
-Both levels' sign-off runs say ``SIGNOFF PASS`` (runs P6 and T14). Every miss below
-stands in the sign-off's list of pending items with its figure, or is a known limit of
-the views.
+The partition's sign-off run says ``SIGNOFF PASS`` (run P10) and the top's says
+``SIGNOFF FAIL`` (run T18). Every miss below stands in the sign-off's list of pending items
+with its figure, or is a known limit of the views.
 
-* Flat timing with the partition's netlist passes, with setup +9.4 ps at SS and hold
-  +2.4 ps at FF (runs P6 and T14). The partition's timing view carries its internal delays
-  without the 5% derate, so a crossing into a partition reads hold about 12 ps better at
-  the top than flat. The top keeps 18 ps of hold margin at the partitions' register-bus
-  pins for that reason, and an integrator who times against the views must allow for it
-  too.
-* The top's clock misses its flat targets: insertion 675.6 ps against 595 ps and skew
-  122.0 ps against 100 ps at SS with OCV. The taps spread over 14.9 ps against 20 ps (runs
-  P6 and T14). The partition's registers spread over 89.1 ps at SS (run P6), more than
-  the flat skew limit leaves them.
-* The top's worst slew pin reads 318.9 ps at FF against 320 ps (run T14), with little
+* The top misses its port budgets on the ``txP_ready`` inputs, setup by 7.4 ps at SS and
+  hold by 16.7 ps at FF (run T18, sign-off). The budgets count from a top register that
+  arrives 38 ps after the partitions' registers at SS and 38 ps before them at FF, and
+  the window left to the short paths from the pins to the partitions is narrower than
+  their cells allow.
+* Flat timing fails by 160.3 ps of setup at SS on ``cfg_wdata[24]`` into partitions 7, 3
+  and 2, whose top net was routed 240 um on M2 (runs P10 and T18). Hold passes flat, by
+  18.0 ps at SS and 2.7 ps at FF. The partition's timing view gives its input pins scalar
+  setup and hold, without the 5% derate inside and without a transition limit, so a slow
+  net into a partition and a crossing's hold both read better at the top than flat. The
+  top keeps 18 ps of hold margin at the partitions' register-bus pins, and an integrator
+  who times against the views must allow for both.
+* The top's clock misses its flat targets: insertion 702.8 ps against 595 ps, skew
+  142.3 ps against 100 ps and taps within 21.1 ps against 20 ps at SS with OCV (runs P10
+  and T18). The partition's registers spread over 71.8 ps at SS (run P10), more than the
+  flat skew limit leaves them.
+* The top's worst slew pin reads 317.3 ps at SS against 320 ps (run T18), with little
   margin.
-* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T14, sign-off). Of
+* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T18, sign-off). Of
   the four survivors, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
   port timing, and one changes only the bank choice for ranks that compete, which the

@@ -2,8 +2,8 @@ Hold closure between neighbours
 ===============================
 
 We generated this section with ``python3 scripts/flat/neighbour_table.py --build build/flat --run
-'runs P6 and T14'`` from the flat timing sessions at SS and FF in func and shift on both levels'
-final netlists and SPEF of runs P6 and T14, at commit f3a8254f36. All slacks are in ps, with the 10
+'runs P10 and T18'`` from the flat timing sessions at SS and FF in func and shift on both levels'
+final netlists and SPEF of runs P10 and T18, at commit b3bab56ae4. All slacks are in ps, with the 10
 ps hold and 35 ps setup uncertainty and 5% OCV of the sign-off constraints. The scan classes come
 from the shift sessions and every other class from the func sessions.
 
@@ -25,28 +25,28 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - Common clock point (credit FF / SS)
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 53.5
-     - 47.9
-     - 875.0
+     - 50.2
+     - 39.7
+     - 876.9
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_0/Y`` (33.2 / 49.6)
+     - ``clock_tap_7/Y`` (32.1 / 48.6)
    * - Partition and station A
      - station A to partition (``rst``)
-     - 36.9
-     - 197.7
-     - 738.0
+     - 36.7
+     - 180.5
+     - 765.7
      - 0 (0.00)
-     - 24 (1.75)
-     - ``clock_tap_1/Y`` (33.9 / 50.5)
+     - 16 (1.17)
+     - ``clock_tap_1/Y`` (33.7 / 50.2)
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 37.2
-     - 185.4
-     - 475.9
+     - 36.8
+     - 199.1
+     - 507.9
      - 0 (0.00)
-     - 20528 (1496.49)
-     - ``clock_column_3/Y`` (32.2 / 47.5)
+     - 21720 (1583.39)
+     - ``clock_column_0/Y`` (31.0 / 46.3)
    * - Station B and partitions
      - partitions to station B
      - no path
@@ -57,60 +57,60 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - -
    * - Stations and allocator
      - stations to allocator
-     - 12.3
-     - 8.9
-     - 608.0
-     - 16 (1.63)
+     - 15.1
+     - 31.9
+     - 587.8
+     - 26 (2.65)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.1 / 20.6)
+     - ``clock_trunk_1/Y`` (10.9 / 20.4)
    * - Stations and allocator
      - allocator to stations
-     - 5.5
-     - 98.1
-     - 354.3
-     - 396 (40.42)
+     - 17.5
+     - 96.2
+     - 359.1
+     - 368 (37.56)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.1 / 20.6)
+     - ``clock_trunk_1/Y`` (10.9 / 20.4)
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
-     - 5072.7
-     - 5156.5
-     - 4592.9
+     - 5072.5
+     - 5155.6
+     - 4588.0
      - 0 (0.00)
-     - 96 (7.00)
-     - ``clock_centre/Y`` (21.7 / 33.7)
+     - 84 (6.12)
+     - ``clock_pair_west/Y`` (28.1 / 42.0)
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 58.8
-     - 162.3
-     - 6491.7
-     - 6 (0.61)
-     - 32 (2.33)
+     - 67.1
+     - 192.0
+     - 6437.7
+     - 8 (0.82)
+     - 28 (2.04)
      - none, a port is one end
    * - Scan ports
      - row's last partition to ``scan_out`` ports
-     - 5095.6
-     - 5152.4
-     - 1722.0
+     - 5077.6
+     - 5132.6
+     - 1720.2
      - 0 (0.00)
      - 0 (0.00)
      - none, a port is one end
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 22.3
-     - 280.3
-     - 28.5
-     - 22 (2.25)
-     - 1440 (104.98)
-     - ``clock_trunk_0/Y`` (6.6 / 20.6)
+     - 20.9
+     - 261.8
+     - -160.3
+     - 23 (2.35)
+     - 1464 (106.73)
+     - ``clock_trunk_1/Y`` (10.9 / 20.4)
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 53.8
-     - 46.3
-     - 855.3
+     - 40.6
+     - 18.0
+     - 871.7
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_0/Y`` (33.2 / 49.6)
+     - ``clock_tap_3/Y`` (32.3 / 48.6)
 
 The worst slack of each class by partition follows, as hold at FF and at SS, then setup at SS. A
 station B serves the north and the south partition of its column, so its figures stand under both. A
@@ -131,71 +131,71 @@ dash marks a partition that the class does not reach.
      - ``u_partition_7``
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 53.5 / 47.9 / 905.9
-     - 63.8 / 66.3 / 888.8
-     - 66.1 / 68.7 / 881.8
-     - 60.3 / 57.2 / 897.1
-     - 56.2 / 52.3 / 906.5
-     - 56.5 / 49.8 / 906.7
-     - 68.7 / 74.8 / 875.0
-     - 60.0 / 56.7 / 897.1
+     - 61.0 / 61.2 / 890.9
+     - 64.6 / 66.1 / 886.4
+     - 58.9 / 52.5 / 903.6
+     - 51.7 / 39.7 / 913.3
+     - 63.2 / 67.6 / 884.1
+     - 63.1 / 64.5 / 889.7
+     - 66.4 / 69.9 / 876.9
+     - 50.2 / 40.1 / 911.1
    * - Partition and station A
      - station A to partition (``rst``)
-     - 46.4 / 217.2 / 772.3
-     - 36.9 / 197.7 / 792.9
-     - 43.2 / 213.8 / 775.7
-     - 44.0 / 211.6 / 776.5
-     - 51.8 / 230.8 / 757.8
-     - 43.7 / 210.7 / 777.6
-     - 59.1 / 247.4 / 738.0
-     - 49.8 / 226.0 / 762.5
+     - 40.6 / 192.8 / 799.8
+     - 36.7 / 180.5 / 809.7
+     - 51.8 / 218.1 / 770.4
+     - 51.6 / 215.2 / 773.2
+     - 39.7 / 189.4 / 802.2
+     - 40.1 / 190.2 / 800.8
+     - 52.1 / 213.4 / 772.9
+     - 54.8 / 219.8 / 765.7
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 50.9 / 231.7 / 482.9
-     - 46.1 / 213.1 / 482.6
-     - 53.4 / 238.7 / 477.3
-     - 37.2 / 185.4 / 499.0
-     - 48.9 / 216.6 / 480.7
-     - 52.8 / 221.4 / 479.6
-     - 57.2 / 259.6 / 475.9
-     - 44.3 / 208.4 / 498.1
+     - 43.6 / 209.9 / 586.4
+     - 51.0 / 231.4 / 512.3
+     - 48.7 / 220.1 / 562.4
+     - 42.9 / 210.2 / 543.5
+     - 36.8 / 199.1 / 585.6
+     - 53.5 / 238.3 / 507.9
+     - 57.9 / 255.3 / 530.1
+     - 42.7 / 217.3 / 542.0
    * - Stations and allocator
      - stations to allocator
-     - 57.8 / 38.5 / 608.0
-     - 25.7 / 8.9 / 720.7
-     - 15.4 / 52.6 / 801.0
-     - 12.3 / 50.5 / 724.1
-     - 57.8 / 38.5 / 670.8
-     - 25.7 / 8.9 / 739.1
-     - 15.4 / 21.0 / 826.6
-     - 12.3 / 50.5 / 678.3
+     - 60.2 / 44.0 / 587.8
+     - 40.1 / 31.9 / 716.6
+     - 23.2 / 49.8 / 811.0
+     - 15.1 / 95.7 / 759.2
+     - 60.2 / 44.0 / 655.7
+     - 40.1 / 31.9 / 730.5
+     - 23.2 / 40.3 / 818.8
+     - 15.1 / 99.2 / 681.9
    * - Stations and allocator
      - allocator to stations
-     - 34.1 / 205.1 / 410.3
-     - 22.4 / 128.2 / 507.2
-     - 5.5 / 98.1 / 412.8
-     - 29.7 / 113.7 / 354.3
-     - 34.1 / 205.1 / 410.3
-     - 22.4 / 128.2 / 507.2
-     - 5.5 / 98.1 / 412.8
-     - 29.7 / 113.7 / 354.3
+     - 49.6 / 177.8 / 454.4
+     - 17.5 / 117.9 / 550.8
+     - 22.3 / 104.1 / 437.9
+     - 19.4 / 96.2 / 359.1
+     - 49.6 / 177.8 / 454.4
+     - 17.5 / 117.9 / 550.8
+     - 22.3 / 104.1 / 437.9
+     - 19.4 / 96.2 / 359.1
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
      - - / - / -
-     - 5074.4 / 5159.4 / 4609.9
-     - 5074.5 / 5158.1 / 4592.9
-     - 5081.6 / 5168.3 / 4600.7
+     - 5072.5 / 5155.6 / 4621.7
+     - 5088.8 / 5172.6 / 4588.0
+     - 5072.9 / 5158.4 / 4619.7
      - - / - / -
-     - 5077.1 / 5162.8 / 4607.6
-     - 5072.7 / 5156.5 / 4595.9
-     - 5081.6 / 5168.5 / 4601.7
+     - 5074.3 / 5157.9 / 4620.0
+     - 5087.2 / 5170.9 / 4590.0
+     - 5073.1 / 5158.6 / 4619.6
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 62.5 / 168.9 / 6491.7
+     - 77.5 / 208.6 / 6437.7
      - - / - / -
      - - / - / -
      - - / - / -
-     - 58.8 / 162.3 / 6502.5
+     - 67.1 / 192.0 / 6490.8
      - - / - / -
      - - / - / -
      - - / - / -
@@ -204,31 +204,31 @@ dash marks a partition that the class does not reach.
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5098.4 / 5155.9 / 1737.3
+     - 5077.6 / 5132.6 / 1732.5
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5095.6 / 5152.4 / 1722.0
+     - 5081.9 / 5141.9 / 1720.2
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 73.4 / 345.2 / 283.8
-     - 38.5 / 298.9 / 390.4
-     - 36.0 / 281.5 / 153.3
-     - 107.5 / 393.6 / 53.2
-     - 77.9 / 353.8 / 270.2
-     - 22.3 / 280.3 / 520.3
-     - 39.0 / 300.1 / 128.2
-     - 152.3 / 471.9 / 28.5
+     - 80.4 / 359.5 / 382.4
+     - 30.7 / 291.4 / 492.5
+     - 51.1 / 295.7 / -29.7
+     - 145.4 / 469.6 / -153.0
+     - 92.9 / 376.3 / 372.4
+     - 20.9 / 261.8 / 493.9
+     - 61.7 / 327.3 / 10.4
+     - 155.1 / 483.4 / -160.3
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 53.8 / 46.3 / 873.8
-     - 61.4 / 60.5 / 855.3
-     - 66.5 / 69.2 / 859.1
-     - 57.7 / 52.8 / 867.2
-     - 56.9 / 52.8 / 874.2
-     - 55.4 / 48.4 / 872.2
-     - 59.8 / 58.2 / 883.7
-     - 56.7 / 50.8 / 870.2
+     - 52.7 / 44.1 / 876.3
+     - 51.0 / 39.7 / 871.7
+     - 48.2 / 32.0 / 891.0
+     - 40.6 / 18.0 / 901.2
+     - 53.0 / 47.1 / 877.2
+     - 50.8 / 41.5 / 879.3
+     - 46.8 / 33.7 / 904.6
+     - 42.4 / 24.9 / 900.1
 
 We found no timed path from partitions to station B. No partition pin drives station B in the top's
 RTL, so that direction is looked for but not required.

@@ -678,9 +678,11 @@ of spine. The ``cfg_*`` inputs pass no station. ``cfg_valid`` (one bit per parti
 single registers in ``register_port``, ``cfg_pause`` and ``cfg_restart`` from
 ``context_command``, and ``cfg_context`` from the allocator's active context. Each of
 them is wired to all eight partitions, so the register bus spans the die and is the
-tightest partition crossing. Flat timing leaves 28.5 ps of setup at SS on the
-``cfg_*`` inputs of partition 7, against 475.9 ps on the crossing from station B
-(runs P6 and T14, Hold closure between neighbours).
+tightest partition crossing. In run T14 flat timing left 28.5 ps of setup at SS on the
+``cfg_*`` inputs of partition 7. In runs P10 and T18 the net of ``cfg_wdata[24]`` runs
+240 um on M2 and misses setup flat by 160.3 ps at partition 7, 153.0 ps at partition 3
+and 29.7 ps at partition 2, and every other bus endpoint meets it (Hold closure between
+neighbours).
 
 Die-edge ports
 ~~~~~~~~~~~~~~
@@ -741,25 +743,25 @@ therefore set from the measured parts.
      - Measured
    * - root gate and H-tree, pin to tap
      - 280 ps
-     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table); 343.3 ps in the first ECO balance with the wide rule kept, against 361.1 ps without it (run T15)
+     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table); 334.0 ps (run T18, tap table); 343.3 ps in the first ECO balance with the wide rule kept, against 361.1 ps without it (run T15)
    * - tap spread
      - 10 ps
-     - 34.2 ps (run T5); 4.2 ps and 3.9 ps (runs T6 and T8, clock routing stage); 18.9 ps on the routed top with 11 tree nets open (run T8); 4.9 ps on the routed top, 5.3 ps flat with OCV (run T9); 4.1 ps on the routed top, 4.5 ps flat with OCV (run T11); 3.5 ps on the routed top, 3.8 ps flat with OCV (run T12); 14.2 ps on the routed top, 14.9 ps flat with OCV (run T14)
+     - 34.2 ps (run T5); 4.2 ps and 3.9 ps (runs T6 and T8, clock routing stage); 18.9 ps on the routed top with 11 tree nets open (run T8); 4.9 ps on the routed top, 5.3 ps flat with OCV (run T9); 4.1 ps on the routed top, 4.5 ps flat with OCV (run T11); 3.5 ps on the routed top, 3.8 ps flat with OCV (run T12); 14.2 ps on the routed top, 14.9 ps flat with OCV (run T14); 20.0 ps on the routed top, 21.1 ps flat with OCV (run T18)
    * - partition, clock pin to its latest register
      - 290 ps
-     - 277.8 ps, mean 220.6 ps (run P4); 276.5 ps, mean 206.2 ps (run P5 before its ECO); 254.0 ps, mean 206.5 ps (run P6)
+     - 277.8 ps, mean 220.6 ps (run P4); 276.5 ps, mean 206.2 ps (run P5 before its ECO); 254.0 ps, mean 206.5 ps (run P6); 251.4 ps, mean 220.5 ps (run P10)
    * - insertion, clock pin to the latest register
      - 570 ps, against the 595 ps limit
-     - 752.2 ps flat (runs P4 and T5, latest at the counter macros); 869.3 ps flat (runs P6 and T9, latest at the counter macros); 769.0 ps flat (runs P6 and T10); 700.1 ps flat (runs P6 and T11); 708.6 ps flat (runs P6 and T12); 675.6 ps flat (runs P6 and T14)
+     - 752.2 ps flat (runs P4 and T5, latest at the counter macros); 869.3 ps flat (runs P6 and T9, latest at the counter macros); 769.0 ps flat (runs P6 and T10); 700.1 ps flat (runs P6 and T11); 708.6 ps flat (runs P6 and T12); 675.6 ps flat (runs P6 and T14); 702.8 ps flat (runs P10 and T18)
    * - partition skew, its own registers
      - 60 ps
-     - 113.7 ps (run P4); 119.3 ps (run P5 before its ECO); 89.1 ps (run P6, with its skew trim)
+     - 113.7 ps (run P4); 119.3 ps (run P5 before its ECO); 89.1 ps (run P6, with its skew trim); 71.8 ps (run P10)
    * - top register groups, against the partitions' mean register arrival
      - within 15 ps
-     - groups 38 ps apart after the balance at global route (run T5); top registers 640.7 to 826.3 ps flat against partition registers 588.5 to 655.7 ps (run T9, balanced at global route only); top registers 505.7 to 700.1 ps flat against partition registers 551.7 to 617.9 ps (run T11, balanced on the extracted wires); top registers 507.3 to 708.6 ps flat against partition registers 554.6 to 620.2 ps (run T12); top registers 602.4 to 675.6 ps flat against partition registers 553.6 to 630.3 ps (run T14)
+     - groups 38 ps apart after the balance at global route (run T5); top registers 640.7 to 826.3 ps flat against partition registers 588.5 to 655.7 ps (run T9, balanced at global route only); top registers 505.7 to 700.1 ps flat against partition registers 551.7 to 617.9 ps (run T11, balanced on the extracted wires); top registers 507.3 to 708.6 ps flat against partition registers 554.6 to 620.2 ps (run T12); top registers 602.4 to 675.6 ps flat against partition registers 553.6 to 630.3 ps (run T14); top registers 598.1 to 702.8 ps flat against partition registers 560.5 to 624.2 ps (runs P10 and T18)
    * - flat skew
      - 60 + 10 + 2 x 15 = 100 ps, the limit
-     - 228.0 ps (runs P4 and T5); 280.7 ps (runs P6 and T9); 183.0 ps (runs P6 and T10); 194.4 ps (runs P6 and T11); 201.2 ps (runs P6 and T12); 122.0 ps (runs P6 and T14)
+     - 228.0 ps (runs P4 and T5); 280.7 ps (runs P6 and T9); 183.0 ps (runs P6 and T10); 194.4 ps (runs P6 and T11); 201.2 ps (runs P6 and T12); 122.0 ps (runs P6 and T14); 142.3 ps (runs P10 and T18)
 
 The taps' budget follows from the tree of run T6 on its own extracted wires, with one
 trunk segment and each level in its own gap of the M6 straps. The partition's skew budget leaves
@@ -779,7 +781,8 @@ partitions' 551.7 to 617.9 ps. The latest group, ``core_4``, has no delay buffer
 and the earliest were not balanced again after the trunk's repeater. Run T12, which
 balanced only ``core_6`` after a repeater on its head's net, reads 507.3 to 708.6 ps
 against 554.6 to 620.2 ps. The top rebuilt in one piece (runs T13 and T14) reads 602.4 to
-675.6 ps against 553.6 to 630.3 ps. The budget stands,
+675.6 ps against 553.6 to 630.3 ps, and the top of the mended RTL (run T18) 598.1 to
+702.8 ps against 560.5 to 624.2 ps. The budget stands,
 and the taps' share is what keeps the insertion over its limit.
 
 Root-level gating spends 35 ps of insertion ahead of the tree, and the idle limit

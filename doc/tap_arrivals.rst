@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T14 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
+Run T18 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
 
 .. list-table::
    :header-rows: 1
@@ -14,53 +14,53 @@ Run T14 made this table from the routed top, with parasitics extracted by OpenRC
      - SS arrival less its mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 336.4
-     - 273.4
-     - 241.6
-     - -7.0
+     - 339.2
+     - 275.9
+     - 243.7
+     - +5.1
    * - ``clock_tap_1``
      - u_partition_1
-     - 345.3
-     - 281.2
-     - 249.0
-     - +1.8
-   * - ``clock_tap_2``
-     - u_partition_2
-     - 347.6
-     - 283.2
-     - 250.8
-     - +4.2
-   * - ``clock_tap_3``
-     - u_partition_3
-     - 349.2
-     - 285.2
-     - 252.9
-     - +5.7
-   * - ``clock_tap_4``
-     - u_partition_4
-     - 335.0
-     - 271.9
-     - 240.1
-     - -8.5
-   * - ``clock_tap_5``
-     - u_partition_5
-     - 341.1
-     - 277.4
-     - 245.2
-     - -2.4
-   * - ``clock_tap_6``
-     - u_partition_6
-     - 345.5
+     - 345.2
      - 281.2
      - 248.8
-     - +2.0
+     - +11.2
+   * - ``clock_tap_2``
+     - u_partition_2
+     - 326.9
+     - 264.0
+     - 232.2
+     - -7.2
+   * - ``clock_tap_3``
+     - u_partition_3
+     - 328.9
+     - 266.7
+     - 235.2
+     - -5.1
+   * - ``clock_tap_4``
+     - u_partition_4
+     - 337.7
+     - 274.4
+     - 242.3
+     - +3.7
+   * - ``clock_tap_5``
+     - u_partition_5
+     - 341.8
+     - 278.1
+     - 245.7
+     - +7.8
+   * - ``clock_tap_6``
+     - u_partition_6
+     - 325.2
+     - 262.4
+     - 230.6
+     - -8.8
    * - ``clock_tap_7``
      - u_partition_7
-     - 347.5
-     - 283.5
-     - 251.2
-     - +4.0
+     - 327.3
+     - 265.0
+     - 233.5
+     - -6.7
 
-At SS the taps arrive at 343.4 ps on average and lie within 14.2 ps of each other.
-At TT the taps arrive at 279.6 ps on average and lie within 13.3 ps of each other.
-At FF the taps arrive at 247.5 ps on average and lie within 12.8 ps of each other.
+At SS the taps arrive at 334.0 ps on average and lie within 20.0 ps of each other.
+At TT the taps arrive at 270.9 ps on average and lie within 18.7 ps of each other.
+At FF the taps arrive at 239.0 ps on average and lie within 18.2 ps of each other.

@@ -342,11 +342,12 @@ placement is the placer's routability estimate, not a global route.
    * - T18
      - chimbote_a2a
      - acba82f
-     - on run P10's partition, third ECO round, stopped in the trunk stage
-     - -30.6 (after the third round's route, extracted)
-     - -339.6 (after the third round's route, extracted)
-     - -15.5 at FF (after the third round's route, extracted)
+     - on run P10's partition, all seven ECO rounds, final stage, hand-off, sign-off
+       (``SIGNOFF FAIL`` on slack) and own checks
+     - -7.4 (sign-off, ``tx4_ready``)
+     - -12.1 (sign-off)
+     - -16.7 at FF (sign-off, ``tx1_ready``)
      - 0
-     - 0 (third round's route)
-     - not reached
+     - 0 (sign-off)
+     - 5,423 (sign-off)
      - t18_mended_top.rst
