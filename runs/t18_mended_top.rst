@@ -58,7 +58,7 @@ other registers (see below).
 Sixth round: a crash on the first resize
 ----------------------------------------
 
-The sixth round crashed on its setup repair's first resize, ten minutes after its start::
+The sixth round crashed on its setup repair's first resize, three minutes after its start::
 
    Signal 11 received
     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
