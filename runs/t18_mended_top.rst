@@ -174,8 +174,9 @@ one register bus bit::
 The top net after ``max_cap16983``, which carries the bit to partitions 2, 3, 6 and 7,
 runs 240 um on M2, 66 um on M3 and 203 um on M4 to M7. Its extraction puts 12.5 kohm
 between the driver and partition 7's pin, the wire takes 441 ps, and the first buffer
-inside the partition sees 1,326 ps of slew and takes 204 ps. The net has these wires from
-the first detailed route on, and no ECO round changed them. The partition's Liberty view
+inside the partition sees 1,326 ps of slew and takes 204 ps. The global route already gave
+the net 249 um of M2 guides, the detailed route followed them, and no ECO round changed
+its wires. The partition's Liberty view
 gives ``cfg_wdata[24]`` a pin capacitance and scalar setup and hold, with no transition
 limit and no table by slew, so neither the top's repairs nor its sign-off see the slow net.
 In run T14 the same crossing kept 28.5 ps flat.
@@ -225,8 +226,8 @@ What failed or went unchecked
 * The top's sign-off fails on the ``txP_ready`` port paths, and flat timing fails on
   ``cfg_wdata[24]``. Both stand in ``signoff/pending``, as does the flat clock.
 * No fix of either was tried. The port window needs the top's groups brought to the
-  partitions' arrival at both corners. The bus net needs a transition limit at the
-  partitions' pins in the top's repair sessions, or views whose pin constraints follow the
-  slew.
+  partitions' arrival at both corners. The bus net needs upper layers from the global route,
+  or a transition limit at the partitions' pins in the top's repair sessions, or views
+  whose pin constraints follow the slew.
 * The sixth round's fix was seen to work on the round's own database only. The first five
   rounds were not run again with the changed script.
