@@ -49,6 +49,7 @@ include flow/top/top.mk
 include scripts/checks_scan.mk
 include scripts/checks_targets.mk
 include scripts/checks_flat.mk
+include scripts/checks_split.mk
 
 # HAND-OFF VIEWS
 include scripts/handoff.mk

@@ -8,8 +8,10 @@ only faults it could show. The second set of cases (R2-1 to R2-6) was found by
 reading the revised plan, without running anything. Two faults seen at the top's
 ports after the RTL freeze (R3-1 and R3-2) changed the architecture, and their fixes
 were reviewed in the same way by a reader with only the requirements and the plan,
-who found R3-3 with a cycle model. Every fix below is part of Chimbote-A2A
-specification.
+who found R3-3 with a cycle model. A third fault at the ports (R3-4) changed the split
+rule again, and a reader with only the requirements and the revised plan checked the
+rule exhaustively over every pattern of free banks and found R3-5 and R3-6 in its
+text. Every fix below is part of Chimbote-A2A specification.
 
 Severity high means a requirement or target is missed or the function is wrong.
 Medium means likely rework.
@@ -217,6 +219,35 @@ Medium means likely rework.
        ranks never wait in two consecutive cycles, so it is never put off twice.
      - the cycle model, and ``test=timeout`` (split tokens at every send decision,
        lone descriptors held to the bound of Egress)
+   * - R3-4
+     - Banks 0 and 1 read 31 full regions one at a time, and a token of ranks 20, 21,
+       22 and 0 found both banks closed to its first three ranks. Banks 2 and 3 were
+       free, but the ranks before the last could not take distinct banks, so the
+       token waited whole and the port took its next record 33 cycles late with every
+       ``txP_ready`` high.
+     - high
+     - A token uses both of its request edges. One or two ranks are set aside for
+       the second edge whenever both groups can take distinct banks, which is
+       possible exactly when no three ranks share a single free bank.
+     - ``test=four_destinations`` (third stream), ``make split-check`` (every pattern
+       of free banks of a four-rank token)
+   * - R3-5
+     - As first written, a set-aside pair took the lowest free banks in merge order.
+       With free banks {2,3}, {2,3}, {2,3} and {2} the pair of the last two ranks is
+       placeable, yet the third rank takes bank 2 and leaves the fourth none. The
+       same happens in 54 of the 65,536 patterns of a four-rank token.
+     - medium
+     - The earlier set-aside rank keeps off the bank that is the later one's only
+       free bank, and the plan states the order in which pairs are tried.
+     - ``make split-check``
+   * - R3-6
+     - The plan closed a region to reservations only at its send decision, one edge
+       after the expiry. A lookup at the expiry edge could then reserve a slot of a
+       round that the decision closes before the reservation arrives.
+     - medium
+     - A region whose round has expired takes no reservation from a lookup made
+       after the expiry, as the RTL already did.
+     - ``test=timeout``
 
 The first review also checked these and found them sound: the macro areas (1,475
 and 1,873 um2), the register map without overlaps, the seven-edge offset latency,

@@ -221,8 +221,8 @@ pins are on ``clk``.
      - 4
      - inner
      - request lane k valid, lanes are the token's kept ranks in merge order,
-       packed from lane 0; the set-aside rank of a split token requests alone on
-       its own lane one cycle later
+       packed from lane 0; the one or two set-aside ranks of a split token request
+       on their own lanes one cycle later
    * - ``alloc_req_dest``
      - out
      - 20
@@ -314,8 +314,10 @@ its data before the transfer, and the receiver may raise or drop ready at any ed
   consecutive edges, and every record offered while it is high is taken. Over any
   long interval a port accepts at most one record every second cycle. With every
   ``txP_ready`` high and no register traffic, it accepts exactly one record every
-  second cycle indefinitely, within the limit that Chimbote-A2A specification,
-  section Throughput, gives.
+  second cycle indefinitely. The one exception is a bank conflict, where the bank
+  read queues leave a rank of a token no free slot in any bank, or three of its
+  ranks free slots in one and the same bank only (Chimbote-A2A specification,
+  section Throughput).
 * ``rxP_ready`` is low while the core is in reset and until the counter sweep after
   it ends, during a pause (context command or idle close request), for the cycles a
   register access holds that port's table, and while the next token cannot reserve

@@ -149,9 +149,9 @@ region of that rank and bank (see Coalescing rounds). It then loads the request
 register ``alloc_req_valid``/``alloc_req_dest`` at the inner edge and enters the
 lanes with their bank and slot in an in-flight table, which holds them until base
 and prefixes return five edges later. A port starts one token's request at most
-every second cycle. All ranks of a token request together, except the last rank of
-a split token, which requests alone in the following cycle on its own lane. The
-token index is a 16-bit count per port (see Token index).
+every second cycle. All ranks of a token request together, except the one or two
+set-aside ranks of a split token, which request in the following cycle on their own
+lanes. The token index is a 16-bit count per port (see Token index).
 
 Offset allocator
 ~~~~~~~~~~~~~~~~
@@ -237,23 +237,37 @@ of its current round. A region fills in rounds of at most eight slots.
   search order when ranks of one token compete for a bank is left to the RTL. The
   slot taken is the region's reserved count before the reservation, so a round
   fills its words in order.
-* **Split token.** When the ranks cannot all take distinct banks but every valid
-  rank except the last valid one in merge order can, the token is split. Those
-  ranks request at the normal edge. The last rank requests alone one cycle later
-  and takes the lowest-numbered bank whose region for it has a free slot, which
-  may be a bank that another rank of the token took. Its descriptor lands one cycle
-  after the others, in that bank's free write cycle, so a bank can take two
-  descriptors of one token. The next token's lookup counts the set-aside rank's
-  reservation.
+* **Split token.** A port requests at most every second edge, so a token has two
+  request edges and every bank can take two of its descriptors, one at each. When
+  the ranks cannot all take distinct banks, one or two of them are set aside and
+  request at the next edge, and the others request at the normal edge. Each group
+  takes distinct banks with a free slot. The first set-aside choice that leaves
+  both groups placeable is taken. Single ranks are tried first, from the last lane
+  down, and then pairs, ordered by their later lane and then by their earlier lane,
+  both from the top (lanes 2 and 3, 1 and 3, 0 and 3, 1 and 2, 0 and 2, 0 and 1).
+  The ranks that stay take banks as in the first assignment that fits. Of two
+  set-aside ranks, the earlier one keeps off the bank that is the later one's only
+  free bank, and each then takes the lowest free bank left to it, which may be a bank
+  that a rank of the other group took. The set-aside descriptors land one cycle after
+  the others, in their banks' free write cycle. The next token's lookup counts the
+  set-aside reservations.
+* **When a split exists.** With at most four ranks, such a split exists exactly
+  when every rank has a free region in some bank and no three ranks have all their
+  free regions in one and the same bank (Hall's condition for two writes per bank),
+  and a split that sets aside at most two ranks then always exists. Read queues that
+  close banks to some ranks therefore never hold a token that its free slots can
+  place, whatever the number of ranks and of closed banks.
 * **Waiting token.** A token waits whole in ``offset_request`` with ``rx_ready``
-  low when some rank has no region with a free slot in any bank, or when the ranks
-  other than the last cannot take distinct banks, for example when two banks are
-  closed to three of its ranks. No token is dropped.
+  low at a bank conflict, when some rank has no region with a free slot in any bank,
+  or when three of its ranks have free slots in one bank only, the same one, which
+  would need three writes to that bank in two cycles. No token is dropped.
 * **Send decision.** A round ends when it is decided to send, at eight reserved
   slots or when the age of its first descriptor passes ``TIMEOUT``. The decision
-  closes the round. A reservation made after it belongs to the next round. A
-  timeout decision that falls due while a set-aside rank waits is taken one cycle
-  later, so that the rank's reservation still joins the round it looked up. Set-aside
+  closes the round, and a region whose round has expired takes no reservation from a
+  lookup made after the expiry, even before the decision. A reservation looked up
+  after the decision belongs to the next round. A
+  timeout decision that falls due while set-aside ranks wait is taken one cycle
+  later, so that their reservations still join the rounds they looked up. Set-aside
   ranks never wait in two consecutive cycles, so the decision is never put off twice.
 * **Read.** A region is ready once it is decided and its written count equals its
   reserved count, which is at most seven cycles after the decision because every
@@ -325,7 +339,7 @@ accepting edge.
    * - send decision after the expiry
      - 2
      - decision trails the expiry
-   * - decision put off for a set-aside rank
+   * - decision put off for set-aside ranks
      - 1
      - one cycle (see Coalescing rounds)
    * - landing of the round's other descriptors
@@ -350,7 +364,7 @@ The count gives each of the bank's other 31 regions one read ahead of the
 descriptor, the read under way at the decision included. The bound therefore does
 not cover traffic that fills one of those regions again, or times one out again,
 while the descriptor waits, nor a token of the port that waits for its banks between
-the acceptance and the reservation (the limit under Throughput).
+the acceptance and the reservation (Waiting token under Coalescing rounds).
 
 Register port
 ~~~~~~~~~~~~~
@@ -402,8 +416,8 @@ order.
 Open regions are sent at their timeout, never early, so with ``tx_ready`` high step
 3 can take about ``TIMEOUT`` + 300 cycles, the bound of Egress for a record accepted
 just before the pause. Under backpressure it lasts as long as the fabric holds the
-beats. With ``tx_ready`` high, tokens stall only during such a command or in the
-waiting case of Coalescing rounds.
+beats. With ``tx_ready`` high, tokens stall only during such a command or at a bank
+conflict (see Throughput).
 
 Table access during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,9 +604,9 @@ takes each resource in turn.
 * **Allocator.** It takes all eight ports' requests in every cycle and updates all
   32 counters at once, so it never stalls a port.
 * **Bank writes.** The ranks of a token write together, one per bank, and the
-  set-aside rank of a split token writes one cycle later, possibly to a bank that
-  another rank of the token wrote. With one token every second cycle a bank thus
-  takes at most one write per cycle, which its write port allows.
+  set-aside ranks of a split token write one cycle later, one per bank, possibly to
+  banks that the others wrote. With one token every second cycle a bank thus takes
+  at most one write per cycle, which its write port allows.
 * **Bank reads and egress.** A port makes at most four descriptors every second
   cycle, two per cycle. The egress sends one beat per cycle, which the four banks
   take in round-robin order, so each bank's share is 0.25 beats per cycle and its
@@ -611,15 +625,19 @@ takes each resource in turn.
   region at a time, and a region reopens as soon as its read starts. A decided
   region waits for its bank's single read stream, though, and regions of one bank
   decided close together queue there, so a token can find some of its ranks' regions
-  closed. Its ranks must also take distinct banks. A token whose ranks cannot all
-  take distinct banks is split, as long as every rank but the last can, and loses
-  no cycle, since the set-aside rank requests in the cycle the port leaves free.
+  closed. A token whose ranks cannot all take distinct banks is split over its two
+  request edges and loses no cycle, since the set-aside ranks request in the cycle
+  the port leaves free. Such a split places the token whenever its free slots can,
+  since two request edges give every bank two writes (When a split exists, under
+  Coalescing rounds).
 
-The claim has one limit. A token still waits, and the port stalls, when some rank
-has no region with a free slot in any bank, or when the ranks other than the last
-cannot take distinct banks. Nothing in the design rules that case out at full rate.
-No bench run reaches it, so the claim is measured for the bench's traffic and
-is not proved for every traffic.
+A token waits only at a bank conflict, when a rank has no region with a free slot in
+any bank, or when three of its ranks have free slots in one bank only, which no two
+request edges can place. The first needs all four regions of one destination decided and waiting for
+their reads at once, the second three such regions in each of three banks. The bench's
+full-rate runs and streams measure the claim, and the ``make split-check`` unit check
+holds ``offset_request`` to the split rule for every pattern of free banks of a
+four-rank token.
 
 The bench measures the claim in the runs ``test=workload``, ``test=single_destination``
 and ``test=four_destinations``.
@@ -843,8 +861,8 @@ partition where it stands, through the top. Its runs are these.
    * - ``test=four_destinations``
      - full rate, four fixed destinations (target 4.0), every assignment of ranks to
        banks kept on every port, and records on every port taken every second cycle
-       while bank 0 reads sixteen full regions and while split tokens wait for three
-       read streams
+       while bank 0 reads sixteen full regions, while split tokens wait for three
+       read streams and while banks 0 and 1 read 31 full regions
    * - ``test=idle``
      - clock gating, last beats held by backpressure across the idle point, a lone
        record after a gap, a reset and a first record while the gate is closed
@@ -947,6 +965,20 @@ filled last are still closed when three records follow, and each of them is spli
 Sixty-four single-rank records for destinations 0 to 7 follow. The split records'
 descriptors must each arrive once, and every record must still follow the one before by
 two cycles.
+
+A third stream at the same ``TIMEOUT`` keeps every destination in banks 0 and 1. Its
+records have two ranks that step round destinations 8 to 23, each destination named
+second and then first, and the first rank of a record takes the fuller of its bank 0 and
+bank 1 regions. Seven rounds less their last record leave seven reservations in each of
+these regions, six in bank 1 of destination 23, and nothing in banks 2 and 3. Sixteen
+records then name each pair of neighbouring destinations in both orders and fill the
+regions about one per cycle, destinations 20 to 23 last. Banks 0 and 1 each read theirs
+one at a time in destination order, about five cycles each, so the regions of
+destinations 20, 21 and 22 are still closed when a record of ranks 20, 21, 22 and 0
+follows. These three ranks have only banks 2 and 3 free, so the record keeps its port's
+rate only by using both of its request edges, ranks 20 and 21 in banks 2 and 3 with rank 0
+at the first and rank 22 at the second. Sixty-four single-rank records for destinations 0
+to 7 follow.
 
 At the end of ``test=single_destination`` every port gets 10,000 records at ``TIMEOUT``
 256 with the same tables, half with eight random experts below 32 and half with four

@@ -35,6 +35,8 @@ module offset_request
   localparam int PERMUTATIONS = 24;
   localparam int PAIRS = 6;
   localparam int STAGES = 5;
+  localparam int SUBSETS = 16;
+  localparam int CANDIDATES = 10;
 
   typedef logic [PERMUTATIONS-1:0][MAX_RANKS-1:0][1:0] permutation_table_t;
 
@@ -73,6 +75,14 @@ module offset_request
   // Position of the bank pair (low, high) in the preference bits
   function automatic int pair_index(int low, int high);
     return low * (7 - low) / 2 + high - low - 1;
+  endfunction
+
+  // Ranks set aside by candidate c: single ranks from the last, then pairs from the latest
+  function automatic logic [MAX_RANKS-1:0] candidate_ranks(int c);
+    logic [CANDIDATES-1:0][MAX_RANKS-1:0] table_value;
+    table_value = {4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100,
+                   4'b0001, 4'b0010, 4'b0100, 4'b1000};
+    return table_value[c];
   endfunction
 
   // Bank c is held by rank r or an earlier rank of permutation p
@@ -119,20 +129,22 @@ module offset_request
   logic                                   any_greedy;
 
   // SPLIT TOKEN
-  logic [MAX_RANKS-1:0]                   last_rank;
+  logic [SUBSETS-1:0]                     subset_fits;
+  logic [CANDIDATES-1:0]                  candidate_fits;
+  logic [CANDIDATES-1:0]                  first_candidate;
+  logic [MAX_RANKS-1:0]                   later_rank;
   logic [MAX_RANKS-1:0]                   front_rank_valid;
   logic [PERMUTATIONS-1:0]                front_valid;
   logic [PERMUTATIONS-1:0]                first_front;
-  logic                                   any_front;
-  logic [BANKS-1:0]                       last_available;
-  logic [BANKS-1:0]                       last_bank;
+  logic [MAX_RANKS-1:0][BANKS-1:0]        later_choice;
+  logic [BANKS-1:0][2:0]                  later_slot;
   logic                                   split;
   logic [MAX_RANKS-1:0]                   released_rank_valid;
   logic                                   remainder_valid;
-  logic [MAX_RANKS-1:0]                   remainder_rank;
-  logic [DEST_BITS-1:0]                   remainder_dest;
+  logic [MAX_RANKS-1:0][BANKS-1:0]        remainder_choice;
+  logic [BANKS-1:0][2:0]                  remainder_slot;
   logic [BANKS-1:0]                       remainder_bank;
-  logic [2:0]                             remainder_slot;
+  logic [BANKS-1:0][DEST_BITS-1:0]        remainder_dest;
   logic [MAX_RANKS-1:0][BANKS-1:0]        choice;
   logic [BANKS-1:0]                       chosen_valid;
   logic [BANKS-1:0][DEST_BITS-1:0]        chosen_dest;
@@ -197,7 +209,7 @@ module offset_request
   // LOOKUP
   // The four regions of every rank are read from the region state, with the reservation of
   // the previous token added, since that one is committed only at the end of this cycle, and
-  // that of a set-aside rank, which requests only at the end of this cycle.
+  // those of set-aside ranks, which request only at the end of this cycle.
   always_comb begin
     for (int r = 0; r < MAX_RANKS; r++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -205,7 +217,7 @@ module offset_request
         logic [2:0] count;
         count = region_reserved[b][head_rank[r]][2:0];
         bump = (reserve_valid[b] & (reserve_dest[b] == head_rank[r]))
-             | (remainder_valid & remainder_bank[b] & (remainder_dest == head_rank[r]));
+             | (remainder_valid & remainder_bank[b] & (remainder_dest[b] == head_rank[r]));
         found_count[r][b] = count + 3'(bump);
         found_available[r][b] = region_available[b][head_rank[r]] & ~(bump & (count == 3'd7));
       end
@@ -289,20 +301,58 @@ module offset_request
   end
 
   // SPLIT TOKEN
-  // When the ranks cannot take distinct banks but all except the last can, those request now
-  // and the last rank requests alone at the next edge, which a port never uses for a request.
-  // It takes the lowest bank with a free slot, even one that another rank of the token took,
-  // since its descriptor lands one cycle after theirs.
+  // When the ranks cannot all take distinct banks, one or two of them are set aside and
+  // request at the next edge, which a port never uses for a request, so that every bank takes
+  // up to two descriptors of the token. Both groups need distinct banks of their own. With at
+  // most four ranks such a split exists whenever no three ranks share a single open bank, and
+  // one that sets aside at most two ranks is then always among the candidates.
+
+  // Hall's condition for every group of ranks; a group with an invalid rank is not a constraint
   always_comb begin
-    logic later;
-    later = 1'b0;
-    for (int r = MAX_RANKS - 1; r >= 0; r--) begin
-      last_rank[r] = head_rank_valid[r] & ~later;
-      later = later | head_rank_valid[r];
+    for (int group = 1; group < SUBSETS; group++) begin
+      logic [BANKS-1:0] reach;
+      logic             invalid;
+      reach = '0;
+      invalid = 1'b0;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        if (group[r]) begin
+          reach = reach | lookup_available[r];
+          invalid = invalid | ~head_rank_valid[r];
+        end
+      end
+      subset_fits[group] = invalid | ($countones(reach) >= $countones(group));
+    end
+    subset_fits[0] = 1'b1;
+  end
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      logic [MAX_RANKS-1:0] later;
+      logic                 fits;
+      later = candidate_ranks(c);
+      fits = ((later & ~head_rank_valid) == '0) & ((head_rank_valid & ~later) != '0);
+      for (int group = 1; group < SUBSETS; group++) begin
+        if ((4'(group) & ~later) == '0 || (4'(group) & later) == '0) begin
+          fits = fits & subset_fits[group];
+        end
+      end
+      candidate_fits[c] = fits;
     end
   end
 
-  assign front_rank_valid = head_rank_valid & ~last_rank;
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    later_rank = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      first_candidate[c] = candidate_fits[c] & ~seen;
+      seen = seen | candidate_fits[c];
+      later_rank = later_rank | ({MAX_RANKS{first_candidate[c]}} & candidate_ranks(c));
+    end
+    split = ~any_valid & seen;
+  end
+
+  assign front_rank_valid = head_rank_valid & ~later_rank;
 
   always_comb begin
     logic seen;
@@ -316,25 +366,52 @@ module offset_request
       first_front[p] = front_valid[p] & ~seen;
       seen = seen | front_valid[p];
     end
-    any_front = seen;
   end
 
+  // Set-aside banks
+  // The earlier of two set-aside ranks keeps off the bank that is the later one's only choice.
+  // Each takes the lowest bank left to it, even one that a rank of the front took, since its
+  // descriptor lands one cycle after theirs.
   always_comb begin
-    logic seen;
-    for (int b = 0; b < BANKS; b++) begin
-      last_available[b] = 1'b0;
-      for (int r = 0; r < MAX_RANKS; r++) begin
-        last_available[b] = last_available[b] | (last_rank[r] & lookup_available[r][b]);
+    logic [BANKS-1:0] reserved_for_later;
+    logic [BANKS-1:0] taken;
+    reserved_for_later = '0;
+    for (int r = 0; r < MAX_RANKS; r++) begin
+      if (later_rank[r] && $countones(lookup_available[r]) == 1) begin
+        reserved_for_later = lookup_available[r];
       end
     end
-    seen = 1'b0;
+    taken = '0;
+    later_choice = '0;
+    for (int r = 0; r < MAX_RANKS; r++) begin
+      logic [BANKS-1:0] open;
+      logic             first_of_two;
+      first_of_two = 1'b0;
+      for (int other = r + 1; other < MAX_RANKS; other++) begin
+        first_of_two = first_of_two | later_rank[other];
+      end
+      open = lookup_available[r] & ~taken;
+      if (first_of_two && (open & ~reserved_for_later) != '0) begin
+        open = open & ~reserved_for_later;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        logic lower_open;
+        lower_open = 1'b0;
+        for (int lower = 0; lower < b; lower++) begin
+          lower_open = lower_open | open[lower];
+        end
+        later_choice[r][b] = later_rank[r] & open[b] & ~lower_open;
+      end
+      taken = taken | later_choice[r];
+    end
     for (int b = 0; b < BANKS; b++) begin
-      last_bank[b] = last_available[b] & ~seen;
-      seen = seen | last_available[b];
+      later_slot[b] = '0;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        later_slot[b] = later_slot[b] | ({3{later_choice[r][b]}} & lookup_count[r][b]);
+      end
     end
   end
 
-  assign split = ~any_valid & any_front & (|last_available) & (|front_rank_valid);
   assign selected = any_greedy ? first_greedy : (any_valid ? first_valid : first_front);
   assign released_rank_valid = split ? front_rank_valid : head_rank_valid;
   assign release_head = lookup_valid & (any_valid | split);
@@ -363,39 +440,36 @@ module offset_request
     end
   end
 
-  // Set-aside rank
+  // Set-aside ranks
   always_ff @(posedge clk) begin
     if (rst) begin
       remainder_valid <= 1'b0;
-      remainder_rank <= '0;
-      remainder_bank <= '0;
+      remainder_choice <= '0;
       remainder_slot <= '0;
     end else begin
       remainder_valid <= release_head & split;
       if (release_head && split) begin
-        remainder_rank <= last_rank;
-        remainder_bank <= last_bank;
-        for (int r = 0; r < MAX_RANKS; r++) begin
-          for (int b = 0; b < BANKS; b++) begin
-            if (last_rank[r] && last_bank[b]) begin
-              remainder_slot <= lookup_count[r][b];
-            end
-          end
-        end
+        remainder_choice <= later_choice;
+        remainder_slot <= later_slot;
       end
     end
   end
 
   // The request register still holds the token's index and every rank's destination
   always_comb begin
-    remainder_dest = '0;
-    for (int r = 0; r < MAX_RANKS; r++) begin
-      remainder_dest = remainder_dest | ({DEST_BITS{remainder_rank[r]}} & alloc_req_dest[DEST_BITS*r +: DEST_BITS]);
+    for (int b = 0; b < BANKS; b++) begin
+      remainder_bank[b] = 1'b0;
+      remainder_dest[b] = '0;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        remainder_bank[b] = remainder_bank[b] | remainder_choice[r][b];
+        remainder_dest[b] = remainder_dest[b]
+                          | ({DEST_BITS{remainder_choice[r][b]}} & alloc_req_dest[DEST_BITS*r +: DEST_BITS]);
+      end
     end
   end
 
-  // A send decision waits one cycle while a set-aside rank is still to request, because the
-  // rank looked its region up before an expiry on this tick became visible.
+  // A send decision waits one cycle while set-aside ranks are still to request, because they
+  // looked their regions up before an expiry on this tick became visible.
   assign decision_hold = remainder_valid;
 
   // REQUEST REGISTER
@@ -410,10 +484,12 @@ module offset_request
       request_slot <= '0;
       request_index <= '0;
     end else if (remainder_valid) begin
-      alloc_req_valid <= remainder_rank;
+      for (int r = 0; r < MAX_RANKS; r++) begin
+        alloc_req_valid[r] <= |remainder_choice[r];
+      end
       request_valid <= remainder_bank;
-      request_dest <= {BANKS{remainder_dest}};
-      request_slot <= {BANKS{remainder_slot}};
+      request_dest <= remainder_dest;
+      request_slot <= remainder_slot;
     end else begin
       alloc_req_valid <= release_head ? released_rank_valid : '0;
       alloc_req_dest <= head_rank;

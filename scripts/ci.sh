@@ -18,6 +18,9 @@ signoff run signoff/chimbote_a2a.toml -j 6 --only lock,design,bench,mutants,cove
 # FOUR-STATE RESET
 make four-state || status=1
 
+# TOKEN SPLIT
+make split-check || status=1
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 if wait $flow; then
   tail -n 40 build/ci/flow.log

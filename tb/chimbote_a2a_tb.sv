@@ -1944,6 +1944,49 @@ module chimbote_a2a_tb;
     drain(timeout_value + 500);
   endtask
 
+  // Two-rank records step round destinations 8 to 23, naming each destination second and then
+  // first, and the first rank of a record takes the fuller of its bank 0 and bank 1 regions. Seven
+  // rounds less their last record leave seven reservations in each of these regions, six in bank 1
+  // of destination 23, and nothing in banks 2 and 3. Sixteen records then name each pair of
+  // neighbours in both orders and fill the regions about one per cycle, destinations 20 to 23
+  // last, while banks 0 and 1 each read theirs one at a time in destination order. Ranks 20, 21
+  // and 22 of the next record so find only banks 2 and 3 open, and the port keeps its rate only
+  // if the record's ranks use both its request cycles. No round times out while the stream runs.
+  localparam int TWO_BANK_ROUNDS = 7;
+  localparam int TWO_BANK_FRESH_RANK = 0;
+  localparam int TWO_BANK_TAIL = 64;
+
+  task automatic two_bank_queue_stream();
+    int rank [QUEUE_DESTS];
+    load_expert_rows();
+    set_timeout(QUEUE_TIMEOUT);
+    for (int j = 0; j < QUEUE_DESTS; j++) begin
+      rank[j] = QUEUE_FIRST_DEST + j;
+    end
+    for (int port = 0; port < port_total; port++) begin
+      // pairs round the destinations
+      script[port].push_back(ranks_record(1, rank[0], 0, 0, 0));
+      for (int step = 0; step < TWO_BANK_ROUNDS * QUEUE_DESTS - 1; step++) begin
+        script[port].push_back(ranks_record(2, rank[(step + 1) % QUEUE_DESTS], rank[step % QUEUE_DESTS],
+                                            0, 0));
+      end
+
+      // neighbours in both orders
+      for (int j = 0; j < QUEUE_DESTS; j += 2) begin
+        script[port].push_back(ranks_record(2, rank[j], rank[j + 1], 0, 0));
+        script[port].push_back(ranks_record(2, rank[j + 1], rank[j], 0, 0));
+      end
+
+      // three ranks for two banks
+      script[port].push_back(ranks_record(4, rank[12], rank[13], rank[14], TWO_BANK_FRESH_RANK));
+      for (int record_number = 0; record_number < TWO_BANK_TAIL; record_number++) begin
+        script[port].push_back(single_rank_record(record_number % 8));
+      end
+    end
+    run_streams();
+    drain(timeout_value + 500);
+  endtask
+
   // Half the records name eight random experts, half four distinct random ranks. Port p draws its
   // stream from the seed plus p, so port 0 has the stream that stalled Release 1.0. +stream_seed
   // replaces the seed.
@@ -2236,6 +2279,7 @@ module chimbote_a2a_tb;
     preferred_banks_in_every_order();
     bank_queue_stream();
     split_queue_stream();
+    two_bank_queue_stream();
     status_depth = 0;
   endtask
 
