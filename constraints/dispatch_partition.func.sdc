@@ -47,11 +47,14 @@ set_output_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*] tx_count[*] 
 # crossing is one register and its wire to the pin. Inputs leave 40% of the period outside
 # (0.4 x 1176 = 470 ps) and outputs 60% (0.6 x 1176 = 706 ps), which gives the partition side
 # 706 ps behind an input and 470 ps ahead of an output.
+# A spine input changes no earlier than the clock to output of a top register balanced to the
+# partitions' mean arrival, at least 30 ps at FF. The partition counts on 12 ps of it for hold,
+# and the top times the rest against the partition's view.
 set spine_inputs [get_ports {rst alloc_base[*] alloc_prefix[*] cfg_valid cfg_write cfg_table cfg_index[*]
                              cfg_wdata[*] cfg_context[*] cfg_timeout[*] cfg_pause cfg_restart}]
 set spine_outputs [get_ports {alloc_req_valid[*] alloc_req_dest[*] cfg_done cfg_rdata[*] busy}]
 set_input_delay {*}$outside -max 470 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min 12 $spine_inputs
 set_output_delay {*}$outside -max 706 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

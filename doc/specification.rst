@@ -683,6 +683,12 @@ pin, so the partition's own tree does not eat into them.
      - fixed by case analysis in both modes
      - none
 
+For hold, a spine input is constrained with an input delay of 12 ps at least. The top
+register that drives it is balanced to the partitions' mean register arrival, and its
+clock to output alone is more than 30 ps at FF, so the pin never changes that early. The
+partition counts on 12 ps of it and the top times the rest against the partition's
+timing view. Outputs and the die-edge ports keep a hold input delay of zero.
+
 From the kit's SS Liberty a DFFHQNx1 has about 80 to 95 ps clock to output at light
 load and 15 to 25 ps setup, and a BUFx4 stage costs 40 to 70 ps. A pin flop with one
 buffer thus uses about 150 ps of the 470 ps output share, and an input pin with one

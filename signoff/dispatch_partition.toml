@@ -83,6 +83,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = ["alloc_*", "cfg_*", "rst"]
+modes = ["func"]
+input_ns = [0.012, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["rx*", "alloc_*", "cfg_*", "rst", "busy", "scan_in*", "scan_out*"]
 input_pct = [0, 40]
 output_pct = [0, 40]

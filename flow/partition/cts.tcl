@@ -167,7 +167,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use [get_lib_cells $hold_cells]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

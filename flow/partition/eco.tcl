@@ -104,7 +104,9 @@ source flow/partition/skew_trim.tcl
 trim_clock_skew slow $skew_window $skew_trim_rounds $skew_trim_buffer $build/reports/skew_trim.txt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 lassign [clear_changed_wires $snapshot] touched cleared

@@ -89,6 +89,10 @@ set free_running_leaf_buffer BUFx12f_ASAP7_75t_SL
 # Hold repair aims this far past zero at both corners, in ps, for the partition's own 4 to 6 ps
 # loss in flat timing
 set hold_margin 8
+# Hold repair may use the kit's RVT hold cells, which the *xp* pattern bars elsewhere. An HB4xp67
+# gives about 37 ps at FF in 0.10 um2, where BUFx2 gives 12 ps in 0.073 um2, and in run P10 the
+# 3,776 BUFx2 of hold repair took 275 um2, 2.2% of the core.
+set hold_cells */HB*xp67_ASAP7_75t_R
 set setup_margin 0
 # Slew repair aims this far inside the limit, in percent, since routed wires came out up to 7 ps
 # slower than the global route's estimate (run P3)
