@@ -70,6 +70,26 @@ if {[info exists ::env(PARTITION_SPEF)] && $::env(PARTITION_SPEF) ne ""} {
 write_timing_model -library_name dispatch_partition_$corner -cell_name dispatch_partition \
   $views/dispatch_partition_$corner.lib
 
+# INPUT TRANSITION LIMIT
+# The model gives each input pin a scalar setup and hold, taken at the SDC's driving cell, so a
+# slow top net costs the partition's first stage delay that the top never sees. In runs P10
+# and T18 one register bus net reached a pin at 1,326 ps and missed flat setup by 160 ps. Every
+# input pin is therefore held to the kit's own limit for the cell inputs behind it, which the
+# top's repair and sign-off read. In run T18 207 of the 5,928 pins were over it. A 100 ps limit
+# took 7,500 more buffers at the top's placement, since most spine pins see 150 to 300 ps.
+set input_transition_limit 320
+set channel [open $views/dispatch_partition_$corner.lib]
+set model [read $channel]
+close $channel
+set count [regsub -all {(\n\s*)direction : input;} $model \
+  "&\\1max_transition : $input_transition_limit;" model]
+if {$count == 0} {
+  error "no input pin found in the timing model"
+}
+set channel [open $views/dispatch_partition_$corner.lib w]
+puts -nonewline $channel $model
+close $channel
+
 # CLOCK ARRIVAL
 # The mean arrival at the registers is what the top balances its own registers to.
 set arrival_file $views/clock_arrival_$corner.txt

@@ -1,4 +1,8 @@
-set delay_master BUFx2_ASAP7_75t_R
+# The groups' delay buffers are SLVT, like the partitions' tree, so that a delay
+# set at SS holds at FF as well. With RVT buffers each step was twice as long at
+# SS as at FF, and in run T18 the top's registers arrived 38 ps after the
+# partitions' at SS and 38 ps before them at FF.
+set delay_master BUFx2_ASAP7_75t_SL
 
 # TREE PARASITICS
 # The tree's nets are routed before any signal, and the global router skips
@@ -134,7 +138,7 @@ proc find_branches {} {
     set count [expr {[dict exists $delays $group] ? [dict get $delays $group] : 0}]
     set serial [expr {[dict exists $serials $group] ? [dict get $serials $group] : 0}]
     dict set branches $group [dict create head $head leaf $leaf sinks [clock_sinks $leaf] \
-      location [list [to_um $x] [to_um $y]] delays $count serial $serial step 24.0]
+      location [list [to_um $x] [to_um $y]] delays $count serial $serial step 15.0]
   }
   return $branches
 }
@@ -224,10 +228,9 @@ proc balance_on_wires {taps report} {
   upvar #0 branches branches
   sta::worst_slack_cmd max
   # A delay buffer's step at each corner. A group is moved to the count that
-  # keeps its larger miss at SS or FF smallest: the free-running group's chain
-  # of RVT buffers and the tree's SLVT stages scale apart, and in run T10 it met
-  # the target at SS but arrived 80 ps before the port registers' mean at FF.
-  set steps {slow 24.0 fast 12.0}
+  # keeps its larger miss at SS or FF smallest, since no chain of cells scales
+  # across the corners exactly as the taps' wires and the partitions' trees do.
+  set steps {slow 15.0 fast 9.0}
   set out [open $report w]
   foreach corner {slow fast} {
     set tap_values {}

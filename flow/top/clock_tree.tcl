@@ -21,13 +21,15 @@ set block [ord::get_db_block]
 # delay, not the wire, dominates at SS, so fewer and longer segments
 # arrive earlier.
 set tree_master BUFx12f_ASAP7_75t_SL
-set head_master BUFx4_ASAP7_75t_R
+# Every buffer below a node, from the head to the leaf trees, is SLVT too, so
+# that the top's registers follow the partitions' SLVT trees across corners.
+set head_master BUFx4_ASAP7_75t_SL
 # The core groups east of the die centre hang off the centre node, up to
 # 200 um away. Driven by a BUFx4, that wire's slew made their first delay
 # buffer take 272 ps at SS on the global route (run T4), so a far group's
 # head is a tree buffer.
 set far_head_distance 60.0
-set macro_master BUFx8_ASAP7_75t_R
+set macro_master BUFx8_ASAP7_75t_SL
 # The trunk from the root gate to the die centre (about 290 um) is built as
 # one segment. Extraction gives it about 12 ohm/um on M6 and M7 whatever its
 # width, so the ECO's trunk stage adds a repeater midway.
@@ -335,8 +337,8 @@ dict for {group branch} $branches {
   lappend leaf_names [[dict get $branch leaf] getName]
 }
 lappend leaf_names [[[$block findBTerm reg_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaf_names -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-  -root_buf BUFx4_ASAP7_75t_R -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+clock_tree_synthesis -clk_nets $leaf_names -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+  -root_buf BUFx4_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 
 # Each macro's two clock pins (25 fF each) get a buffer of their own, fed
 # from the same net as the nearest leaf buffer of the core registers, so the
@@ -378,7 +380,7 @@ foreach inst $partitions {
   lappend taps [$inst getName]/clk
 }
 dict for {group branch} $branches {
-  dict set branches $group step 24.0
+  dict set branches $group step 15.0
 }
 balance_groups $taps $insertion 6 placement
 

@@ -242,20 +242,21 @@ TOP_ECO_FIFTH := ECO_BALANCE=1 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18
 $(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES),$(TOP_ECO_FIFTH))
 	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb,$(TOP_ECO_FIFTH))
 
-# TREE REPEATERS AND LAST ROUND
+# TREE REPEATERS, TAP TRIM AND LAST ROUND
 # A tree net that the fifth round's extraction still finds over the slew limit gets
-# a repeater at its middle (see tree_slew.tcl), and a sixth round balances the
-# groups that have one and repairs as the fifth did.
+# a repeater at its middle, and the earlier pair of the tree gets delay buffers that
+# bring the taps together (see tree_slew.tcl). A sixth round balances every group to
+# the taps' new mean and repairs as the fifth did.
 $(TOP_BUILD)/eco6/5_9_tree.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
   $(call signature,top_tree_slew,flow/top/tree_slew.tcl flow/top/slew_split.tcl flow/top/common.tcl flow/top/libraries.tcl \
   flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/eco_common.tcl flow/top/tree_opens.py $(TOP_SDC))
 	@mkdir -p $(dir $@)
-	TREE_INPUT=$< TREE_OUTPUT=$@ TREE_SLEW_REPORT=$(TOP_BUILD)/eco5/eco_slew_after.rpt $(TOP_STEP_ENV) $(TOP_OPENROAD) \
+	TREE_INPUT=$< TREE_OUTPUT=$@ TREE_SLEW_REPORT=$(TOP_BUILD)/eco5/eco_slew_after.rpt TREE_SPEF=$(TOP_BUILD)/eco5/eco_after.spef $(TOP_STEP_ENV) $(TOP_OPENROAD) \
 	  flow/top/tree_slew.tcl > $(@:.odb=.log) 2>&1 || { tail -30 $(@:.odb=.log); exit 1; }
 
 # The sixth round's balance may leave every group as it is, and its setup repair is then
 # the first edit of the session (see eco.tcl).
-TOP_ECO_SIXTH := ECO_BALANCE=repeated ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18 ECO_ROUTER_INIT=1
+TOP_ECO_SIXTH := ECO_BALANCE=1 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18 ECO_ROUTER_INIT=1
 $(TOP_BUILD)/eco6/5_10_eco.odb: $(TOP_BUILD)/eco6/5_9_tree.odb $(call signature,top_eco_sixth,$(TOP_ECO_FILES),$(TOP_ECO_SIXTH))
 	$(call top_eco_round,$(TOP_BUILD)/eco6,5_10,$(TOP_BUILD)/eco6/5_9_tree.odb,$(TOP_ECO_SIXTH))
 

@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
+# REPEATERS
 # The ECO rounds leave tree nets alone. A group's head may still drive a long
 # wire to the first buffer of its chain: in run T12's fifth round,
 # clock_core_6_head_out ran 200 um, 165 um of it on M2, and reached
@@ -94,8 +95,120 @@ dict for {net_name violators} $nets {
     [to_um $middle_x] [to_um $middle_y] [llength $moved]]
 }
 
+# TAP TRIM
+# The tree is routed before any signal, and its taps then lie within a few ps, but the
+# signal routing beside the branches loads the two halves of the die apart. In run T18
+# the centre net's wire to the west pair took 45 ps at SS and to the east pair 34 ps, and
+# the taps spread over 20.0 ps. On the last round's extraction, each tap may get one or
+# two copies of its tap buffer between the tap buffer and the partition's clock pin, the
+# count that brings the spread at SS and FF lowest. A copy drives the pin's 11 fF as the
+# tap buffer does, so the partitions see one clock slew, and each copy adds about the tap
+# buffer's own stage. A BUFx2 took 34 ps at SS there, and the pin's slew grew with it.
+# Only the short tap nets are routed again: rerouted in this stage, the centre net took
+# 88 ps to the west pair. The taps' mean moves with the trim, and the next round balances
+# the groups to it.
+read_spef -corner slow $::env(TREE_SPEF)
+read_spef -corner fast $::env(TREE_SPEF)
+sta::worst_slack_cmd max
+set tap_insts [lsort -command compare_index [find_partitions]]
+set tap_values {}
+set stage_values {slow {} fast {}}
+foreach inst $tap_insts {
+  set clock_pin [$inst findITerm clk]
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  set value {}
+  foreach corner {slow fast} {
+    set arrival [clock_arrival [$inst getName]/clk core_clk $corner]
+    lappend value $arrival
+    dict lappend stage_values $corner [expr {$arrival - [clock_arrival [$tap getName]/A core_clk $corner]}]
+  }
+  lappend tap_values $value
+}
+set tap_delay_master [[$tap getMaster] getName]
+set tap_delay_steps [dict create slow [mean [dict get $stage_values slow]] fast [mean [dict get $stage_values fast]]]
+puts [format "taps: a %s stage takes %.1f ps at SS and %.1f ps at FF" $tap_delay_master \
+  [dict get $tap_delay_steps slow] [dict get $tap_delay_steps fast]]
+
+# Worse spread of the two corners with counts added to the taps
+proc tap_spread {values counts} {
+  set worst 0.0
+  foreach corner {slow fast} position {0 1} {
+    set shifted {}
+    foreach value $values count $counts {
+      lappend shifted [expr {[lindex $value $position] + $count * [dict get $::tap_delay_steps $corner]}]
+    }
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$shifted] - [tcl::mathfunc::min {*}$shifted])}]
+  }
+  return $worst
+}
+
+set best_counts [lrepeat [llength $tap_values] 0]
+set best_spread [tap_spread $tap_values $best_counts]
+set untrimmed $best_spread
+set combinations [expr {int(pow(3, [llength $tap_values]))}]
+for {set code 1} {$code < $combinations} {incr code} {
+  set counts {}
+  set rest $code
+  foreach value $tap_values {
+    lappend counts [expr {$rest % 3}]
+    set rest [expr {$rest / 3}]
+  }
+  set spread [tap_spread $tap_values $counts]
+  if {$spread < $best_spread - 0.5 || ($spread < $best_spread + 0.5
+      && [tcl::mathop::+ {*}$counts] < [tcl::mathop::+ {*}$best_counts])} {
+    set best_counts $counts
+    set best_spread $spread
+  }
+}
+puts [format "taps: spread %.1f ps at the worse corner, trimmed by counts {%s} to %.1f ps (estimate)" \
+  $untrimmed $best_counts $best_spread]
+
+foreach inst $tap_insts count $best_counts {
+  if {$count == 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set tap_net [$clock_pin getNet]
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  lassign [$tap getLocation] tap_x tap_y
+  set net_frozen [$tap_net isDoNotTouch]
+  set inst_frozen [$inst isDoNotTouch]
+  $tap_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $clock_pin disconnect
+  set net $tap_net
+  set delay_nets {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set name [$tap getName]_delay_$k
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tap_delay_master] $name]
+    $delay setLocation $tap_x $tap_y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    set net $delay_net
+    lappend delay_nets $delay_net
+    lappend repeaters $delay
+  }
+  $clock_pin connect $net
+  foreach delay_net $delay_nets {
+    $delay_net setDoNotTouch $net_frozen
+  }
+  $tap_net setDoNotTouch $net_frozen
+  $inst setDoNotTouch $inst_frozen
+}
+
 if {[llength $repeaters] == 0} {
-  puts "tree: no tree net over the slew limit"
+  puts "tree: no tree net over the slew limit and no tap trim"
   write_db $output
   exit
 }
@@ -134,4 +247,15 @@ if {[llength $opens] > 0} {
   error "tree nets open after the repeaters: $opens"
 }
 eco_figures "after the tree's repeaters"
+set values {slow {} fast {}}
+foreach inst [find_partitions] {
+  foreach corner {slow fast} {
+    dict lappend values $corner [clock_arrival [$inst getName]/clk core_clk $corner]
+  }
+}
+foreach corner {slow fast} {
+  set list [dict get $values $corner]
+  puts [format "taps at %s after the trim: mean %.1f ps, spread %.1f ps" [dict get {slow SS fast FF} $corner] \
+    [mean $list] [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]]
+}
 report_check_types -max_slew -max_capacitance -violators > $reports/tree_slew_after.rpt
