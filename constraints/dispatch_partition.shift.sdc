@@ -42,13 +42,17 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Functional ports
 # In shift the functional pins only pass chain data through their pin registers. They keep the
 # shares of the spine pins, 40% of the period outside an input and 60% outside an output.
-set functional_inputs [get_ports {rx_valid rx_data[*] tx_ready rst alloc_base[*] alloc_prefix[*]
-                                  cfg_valid cfg_write cfg_table cfg_index[*] cfg_wdata[*]
-                                  cfg_context[*] cfg_timeout[*] cfg_pause cfg_restart}]
+# The spine inputs keep the functional mode's 12 ps hold budget, since the same top registers
+# drive them on the same tree in both modes.
+set edge_inputs [get_ports {rx_valid rx_data[*] tx_ready}]
+set spine_inputs [get_ports {rst alloc_base[*] alloc_prefix[*] cfg_valid cfg_write cfg_table cfg_index[*]
+                             cfg_wdata[*] cfg_context[*] cfg_timeout[*] cfg_pause cfg_restart}]
 set functional_outputs [get_ports {rx_ready tx_valid tx_data[*] tx_count[*] tx_dest[*]
                                    tx_context[*] alloc_req_valid[*] alloc_req_dest[*] cfg_done
                                    cfg_rdata[*] busy}]
-set_input_delay {*}$outside -max 4000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -max 4000 $edge_inputs
+set_input_delay {*}$outside -min 0 $edge_inputs
+set_input_delay {*}$outside -max 4000 $spine_inputs
+set_input_delay {*}$outside -min 12 $spine_inputs
 set_output_delay {*}$outside -max 6000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

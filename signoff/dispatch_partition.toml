@@ -84,7 +84,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["alloc_*", "cfg_*", "rst"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.012, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
