@@ -20,15 +20,15 @@ dispatch_partition,bench_cycles,8327
 dispatch_partition,bench_four_destinations_tokens_per_cycle,4
 dispatch_partition,bench_single_destination_tokens_per_cycle,4
 dispatch_partition,bench_sustained_tokens_per_cycle,4
-dispatch_partition,cell_area_um2,5400.52
+dispatch_partition,cell_area_um2,5256.75
 dispatch_partition,core_area_um2,12717.5
 dispatch_partition,die_area_um2,12965.6
 dispatch_partition,excepted_endpoints,0
 dispatch_partition,exceptions,4
-dispatch_partition,hold_slack_ns,0.003354
+dispatch_partition,hold_slack_ns,0.002191
 dispatch_partition,period_ns,1.176
-dispatch_partition,power_mw,31.1608
-dispatch_partition,setup_slack_ns,0.020074
-dispatch_partition,synth_cells,36797
-dispatch_partition,timed_endpoints,24090
-dispatch_partition,wire_length_um,272271
+dispatch_partition,power_mw,31.1442
+dispatch_partition,setup_slack_ns,0.015658
+dispatch_partition,synth_cells,36927
+dispatch_partition,timed_endpoints,24150
+dispatch_partition,wire_length_um,255351

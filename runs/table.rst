@@ -351,3 +351,15 @@ placement is the placer's routability estimate, not a global route.
      - 0 (sign-off)
      - 5,423 (sign-off)
      - t18_mended_top.rst
+   * - P11
+     - dispatch_partition
+     - 5eb7a53
+     - synthesis of the two-edge split, hold cells and the spine hold budget, GDS,
+       sign-off run (``SIGNOFF PASS``)
+     - +15.7 (sign-off, extracted)
+     - 0
+     - +2.2 at FF (sign-off, extracted)
+     - none
+     - 0
+     - 5,257 without macros
+     - p11_two_edge_split.rst
