@@ -100,7 +100,18 @@ on M2, and that pin saw 320.7 ps at SS. The ECO's tree stage
 SLVT BUFx12f at the middle of each tree net that breaks the limit, routed on M6 and M7
 like the trunk's repeater. The repeater makes its group earlier (``core_6`` came out at
 463.4 ps at SS against the target of 544.0 ps), so the round after it balances the groups
-that have one.
+again.
+
+The taps lie within a few ps on the tree's own wires, but the signals routed beside the
+branches load the two halves of the die apart. In run T18 the centre net's wire to the
+west pair took 45 ps at SS and to the east pair 34 ps, and the taps spread over 20.0 ps.
+The tree stage therefore also reads the taps on the fifth round's extraction and puts one
+or two copies of a tap buffer between that tap buffer and its partition's clock pin, the
+counts that bring the spread at SS and FF lowest. A copy drives the pin's 11 fF as the tap
+buffer does, so every partition sees the same clock slew. Only the short tap nets are
+routed again, since the centre net rerouted in that stage took 88 ps to the west pair. On
+run T18's fifth round the trim put one copy on each east tap and brought the spread from
+20.0 to 7.5 ps at SS and from 18.2 to 9.0 ps at FF.
 
 The clock routing stage (``flow/top/clock_route.tcl``) routes these nets before any
 signal. It sets every other net aside for one session, so that the global and detailed
@@ -160,7 +171,10 @@ the 10 ps hold uncertainty (estimate). A flop's clock to output and the wire cov
 most crossings, and hold buffers fix the rest.
 
 Each group starts with a head buffer at its node and ends with a leaf buffer at the
-centroid of its registers. The core groups east of the die centre hang off the centre
+centroid of its registers. The head, the delay buffers, the leaf buffer and the local
+tree below it are SLVT, as the partitions' trees are. With RVT cells there, a delay set
+at SS was twice as long as at FF, and in run T18 the top's registers arrived 38 ps after
+the partitions' at SS and 38 ps before them at FF. The core groups east of the die centre hang off the centre
 node, up to 200 um away, so a group more than 60 um from its node gets a BUFx12f head
 like the tree's own buffers. With a BUFx4 there, the slew at the end of that wire made
 the next buffer take 272 ps at SS on the global route (run T4).
@@ -178,11 +192,12 @@ The first three ECO rounds balance the groups a third time, on the extracted wir
 the routed top. The round after the trunk stage leaves them as they are, since the
 trunk's repeater moves the taps and the core groups together; a balance there moved two
 groups by up to 110 ps and cost 561 hold cells (run T11). The round after the tree stage
-balances only the groups whose head has a repeater (``ECO_BALANCE=repeated``). A first try in run T5E added buffers at the head, whose pre-routed net then lost its
+balances every group to the taps' trimmed mean. A first try in run T5E added buffers at the head, whose pre-routed net then lost its
 extraction. The ECO now takes delay buffers from the end of a chain, next to the leaf
 buffer, or adds them there, so the head's net keeps its wire. It picks for each group the
-count that keeps the larger of its misses at SS and FF smallest, since the free-running
-group's RVT chain and the tree's SLVT buffers scale apart between corners. On run T9's
+count that keeps the larger of its misses at SS and FF smallest, since no chain of cells
+scales across corners exactly as the taps' wires and the partitions' trees do. A delay
+buffer is taken as 15 ps at SS and 9 ps at FF. On run T9's
 extraction the groups arrived 25 to 180 ps after the target of 575.9 ps at SS, and the
 second ECO round took 55 delay buffers out of them (run T10).
 
