@@ -9,11 +9,13 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The figures below come from the partition of run P10 and the top of run T18, the layout
-of the current RTL, and each names its run. The top of run T18 misses its port budgets on
-the ``txP_ready`` inputs and is not signed off (section Open items). Figures marked
-*hand-off* were taken by the hand-off sessions from those databases. The views are made by ``make handoff`` and listed with
-their checksums in the hand-off's manifest.
+The current RTL is laid out as the partition of run P11 and the top of run T19. The
+partition says ``SIGNOFF PASS``, and the top's state is in section Open items. The tables
+of pin timing, chains and hold below come from the hand-off of the previous layout, the
+partition of run P10 and the top of run T18, and each names its run, since the Liberty
+check and the neighbour-hold table have not been run on the new one. Figures marked
+*hand-off* were taken by the hand-off sessions from those databases. The views are made
+by ``make handoff`` and listed with their checksums in the hand-off's manifest.
 
 Views
 -----
@@ -463,30 +465,22 @@ timing script). The top's own sign-off misses hold in ``shift`` at FF by 16.7 ps
 Open items
 ----------
 
-The partition's sign-off run says ``SIGNOFF PASS`` (run P10) and the top's says
-``SIGNOFF FAIL`` (run T18). Every miss below stands in the sign-off's list of pending items
-with its figure, or is a known limit of the views.
+The partition's sign-off run says ``SIGNOFF PASS`` (run P11), and so does the top's
+(run T19), while flat timing and the flat clock's insertion miss. Every miss below stands in the sign-off's list of pending items with
+its figure, or is a known limit of the views.
 
-* The top misses its port budgets on the ``txP_ready`` inputs, setup by 7.4 ps at SS and
-  hold by 16.7 ps at FF (run T18, sign-off). The budgets count from a top register that
-  arrives 38 ps after the partitions' registers at SS and 38 ps before them at FF, and
-  the window left to the short paths from the pins to the partitions is narrower than
-  their cells allow.
-* Flat timing fails by 160.3 ps of setup at SS on ``cfg_wdata[24]`` into partitions 7, 3
-  and 2, whose top net was routed 240 um on M2 (runs P10 and T18). Hold passes flat, by
-  18.0 ps at SS and 2.7 ps at FF. The partition's timing view gives its input pins scalar
-  setup and hold, without the 5% derate inside and without a transition limit, so a slow
-  net into a partition and a crossing's hold both read better at the top than flat. The
-  top keeps 18 ps of hold margin at the partitions' register-bus pins, and an integrator
-  who times against the views must allow for both.
-* The top's clock misses its flat targets: insertion 702.8 ps against 595 ps, skew
-  142.3 ps against 100 ps and taps within 21.1 ps against 20 ps at SS with OCV (runs P10
-  and T18). The partition's registers spread over 71.8 ps at SS (run P10), more than the
-  flat skew limit leaves them.
-* The top's worst slew pin reads 317.3 ps at SS against 320 ps (run T18), with little
-  margin.
-* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T18, sign-off). Of
-  the four survivors, one holds the root gate open
+* Flat timing misses setup by 0.7 ps at SS on one endpoint, from ``tx4_ready`` to a clock
+  gate enable inside partition 4 (runs P11 and T19). Hold passes flat, by 13.6 ps at SS
+  and 6.1 ps at FF. The partition's timing view gives its input pins scalar setup and
+  hold, without the 5% derate inside, so a crossing reads a few ps better at the top than
+  flat, and an integrator who times against the views must allow for it. Every input pin
+  of the view carries a 320 ps transition limit, which the top's repair and sign-off meet.
+* The top's clock meets its flat skew and tap targets (67.4 ps and 7.9 ps at SS with OCV)
+  and misses insertion at 636.7 ps against 595 ps (runs P11 and T19). The partition's
+  registers spread over 66.4 ps at SS (run P11), more than the flat skew budget leaves
+  them.
+* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T19, sign-off), with
+  run T18's four survivors. Of them, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
   port timing, and one changes only the bank choice for ranks that compete, which the
   specification leaves to the RTL.

@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T18 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
+Run T19 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
 
 .. list-table::
    :header-rows: 1
@@ -14,53 +14,53 @@ Run T18 made this table from the routed top, with parasitics extracted by OpenRC
      - SS arrival less its mean (ps)
    * - ``clock_tap_0``
      - u_partition_0
-     - 339.2
-     - 275.9
-     - 243.7
-     - +5.1
+     - 345.2
+     - 281.0
+     - 248.9
+     - +1.5
    * - ``clock_tap_1``
      - u_partition_1
-     - 345.2
-     - 281.2
-     - 248.8
-     - +11.2
-   * - ``clock_tap_2``
+     - 347.1
+     - 281.7
+     - 248.9
+     - +3.4
+   * - ``clock_tap_2_delay_1``
      - u_partition_2
-     - 326.9
-     - 264.0
-     - 232.2
-     - -7.2
-   * - ``clock_tap_3``
+     - 346.9
+     - 280.0
+     - 246.3
+     - +3.2
+   * - ``clock_tap_3_delay_1``
      - u_partition_3
-     - 328.9
-     - 266.7
-     - 235.2
-     - -5.1
+     - 342.2
+     - 276.2
+     - 242.9
+     - -1.5
    * - ``clock_tap_4``
      - u_partition_4
-     - 337.7
-     - 274.4
-     - 242.3
-     - +3.7
+     - 339.7
+     - 275.8
+     - 243.7
+     - -3.9
    * - ``clock_tap_5``
      - u_partition_5
-     - 341.8
-     - 278.1
-     - 245.7
-     - +7.8
-   * - ``clock_tap_6``
+     - 342.8
+     - 277.8
+     - 245.1
+     - -0.9
+   * - ``clock_tap_6_delay_1``
      - u_partition_6
-     - 325.2
-     - 262.4
-     - 230.6
-     - -8.8
-   * - ``clock_tap_7``
+     - 344.9
+     - 278.2
+     - 244.5
+     - +1.3
+   * - ``clock_tap_7_delay_1``
      - u_partition_7
-     - 327.3
-     - 265.0
-     - 233.5
-     - -6.7
+     - 340.6
+     - 274.5
+     - 241.4
+     - -3.1
 
-At SS the taps arrive at 334.0 ps on average and lie within 20.0 ps of each other.
-At TT the taps arrive at 270.9 ps on average and lie within 18.7 ps of each other.
-At FF the taps arrive at 239.0 ps on average and lie within 18.2 ps of each other.
+At SS the taps arrive at 343.7 ps on average and lie within 7.3 ps of each other.
+At TT the taps arrive at 278.1 ps on average and lie within 7.2 ps of each other.
+At FF the taps arrive at 245.2 ps on average and lie within 7.5 ps of each other.

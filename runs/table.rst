@@ -363,3 +363,16 @@ placement is the placer's routability estimate, not a global route.
      - 0
      - 5,257 without macros
      - p11_two_edge_split.rst
+   * - T19
+     - chimbote_a2a
+     - 5eb7a53
+     - on run P11's partition with SLVT register branches, the view's input transition
+       limit and the tap trim, all seven ECO rounds, final stage, hand-off, sign-off
+       (``SIGNOFF PASS``) and own checks
+     - +2.1 (final stage); flat -0.7 (``tx4_ready``)
+     - 0 (final stage); flat -0.7
+     - +6.7 at FF (final stage); flat +6.1 at FF
+     - 0
+     - 0 (sign-off)
+     - 5,468 (hold-buffer script)
+     - t19_slvt_top.rst
