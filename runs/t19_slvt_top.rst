@@ -152,7 +152,8 @@ The endpoint is the enable of a clock gate inside partition 4, which ``tx_ready`
 reaches through the partition's input buffer. The top's sign-off times the same path
 against the partition's view with 5.5 ps to spare, and in run T18 the Liberty check found
 the views up to 6.6 ps apart from flat timing for setup. The register bus, which missed by
-160.3 ps in run T18, now meets flat setup: no path of ``cfg_*`` is among the worst.
+160.3 ps in run T18, now meets flat setup: the ten worst crossings are all
+``txP_ready`` paths, the tenth at +46.6 ps, so every ``cfg_*`` crossing keeps more.
 
 The flat clock meets skew and taps and misses insertion::
 
