@@ -31,7 +31,10 @@ eco_figures "before the port trim"
 # cells along it, one swap at a time, the swap that leaves the larger of the
 # two shortfalls smallest. Hold is judged at FF with the fast session's
 # reference register, that is, the hold slack read here less the offset.
-set setup_target 5.0
+# The partition's view leaves out the derate on its internal paths, and flat
+# timing of runs P11 and T19 read the txP_ready paths 5.9 to 6.4 ps worse
+# than this session does, so the setup target carries that on top of 5 ps.
+set setup_target 12.0
 set hold_target 8.0
 set ladder {
   HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R

@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T19
+TOP_RUN      ?= T20
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
