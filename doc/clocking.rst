@@ -8,8 +8,8 @@ register arrival, so that the skew limit can hold flat across both levels. The r
 port runs on its own clock, ``reg_clk``, asynchronous to ``clk``. The insertion, skew
 and tap budgets are derived in Chimbote-A2A specification, section Budgets. Both trees
 are built (runs P2, P3 and T2). The table of tap arrivals is in Chimbote-A2A tap
-arrivals. On the routed top of run T18 the taps lie within 21.1 ps of each other flat, and
-flat insertion and skew are 702.8 ps and 142.3 ps, against 20 ps, 595 ps and 100 ps (see
+arrivals. On the routed top of run T20 the taps lie within 7.9 ps of each other flat, and
+flat insertion and skew are 636.7 ps and 67.4 ps, against 20 ps, 595 ps and 100 ps (see
 the README's open items).
 
 Clocks and modes

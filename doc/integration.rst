@@ -9,13 +9,10 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The current RTL is laid out as the partition of run P11 and the top of run T19. The
-partition says ``SIGNOFF PASS``, and the top's state is in section Open items. The tables
-of pin timing, chains and hold below come from the hand-off of the previous layout, the
-partition of run P10 and the top of run T18, and each names its run, since the Liberty
-check and the neighbour-hold table have not been run on the new one. Figures marked
-*hand-off* were taken by the hand-off sessions from those databases. The views are made
-by ``make handoff`` and listed with their checksums in the hand-off's manifest.
+The current RTL is laid out as the partition of run P11 and the top of run T20. Both say
+``SIGNOFF PASS``, and the state of the flat checks is in section Open items. Figures marked
+*hand-off* were taken by the hand-off sessions from those databases. The views are made by
+``make handoff`` and listed with their checksums in the hand-off's manifest.
 
 Views
 -----
@@ -60,12 +57,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T18). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T20). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T18)
+.. list-table:: Pins by edge (run T20)
    :header-rows: 1
 
    * - Edge
@@ -96,7 +93,7 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T18)
+.. list-table:: Port columns on the north and south edges (x in um, run T20)
    :header-rows: 1
 
    * - Ports
@@ -168,13 +165,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P10 and T18,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P11 and T20,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P10 and T18, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P11 and T20, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -183,60 +180,60 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,282.3
-     - 1,193.6
-     - 334.8
-     - 262.9
+     - 1,237.7
+     - 1,222.4
+     - 347.1
+     - 282.4
    * - ``rxP_data``
-     - 1,308.5
-     - 1,371.3
-     - 300.1
-     - 272.0
+     - 1,371.1
+     - 1,404.0
+     - 345.8
+     - 290.5
    * - ``txP_ready``
-     - 1,263.0
-     - 1,302.3
-     - 382.5
-     - 315.3
+     - 1,246.5
+     - 1,299.6
+     - 357.6
+     - 299.4
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 9,729.5
-     - 9,853.6
+     - 9,687.5
+     - 9,836.3
      - none
      - none
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P10 and T18, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P11 and T20, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 751.9 to 771.6
-     - 481.4 to 499.5
+     - 757.6 to 765.0
+     - 484.2 to 491.9
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 657.7 to 763.9
-     - 432.9 to 498.1
+     - 675.0 to 799.2
+     - 446.1 to 509.9
    * - ``reg_ack``, ``reg_rdata``
-     - 360.8 to 496.3
-     - 188.1 to 251.7
+     - 320.9 to 447.0
+     - 176.0 to 229.9
 
-Because the block's registers are clocked 347 to 576 ps after the pin edge on average
-(section Clocks), the ``clk`` inputs must stay stable for up to 383 ps after it. The register
-port's inputs have no hold requirement, since they may change up to 2 ps (FF) to 18 ps (SS)
-before the edge. The views agree with the flat timing within 6.6 ps for setup at SS, 3.6 ps
-at TT and 2.6 ps at FF, and within 34.6 ps for hold at SS, 25.4 ps at TT and 19.8 ps at FF
-(run T18). The check allows
-15 ps, and 5% more of the figure for hold. A view of the wrong corner fails it: the fast
-view timed against the flat SS netlist differs on 5,067 port checks, worst by 320.4 ps on
-``tx6_valid`` setup (run T11).
+Because the block's registers are clocked 360 to 546 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 358 ps after it. The register
+port's inputs have no hold requirement, since they may change up to 16 ps (FF) to 60 ps (SS)
+before the edge. The views agree with the flat timing within 6.6 ps for setup at SS, 3.9 ps
+at TT and 2.6 ps at FF, and within 35.4 ps for hold at SS, 25.7 ps at TT and 20.7 ps at FF
+(run T20). The check allows 15 ps, and 5% more of the figure for hold. A view of the wrong
+corner fails it: the fast view timed against the flat SS netlist differs on 5,067 port
+checks, worst by 320.4 ps on ``tx6_valid`` setup (run T11).
+
 A view keeps one delay per arc, taken from the late timing, so its clock to output in a hold
 check is up to about 4% later than the flat early timing. The views hold nominal delays and
-no OCV derate, which the switch's own constraints must add. The figures file beside the SS
-view reads setup at +5.0 ps where sign-off reads -7.4 ps, and the one beside the FF view
-reads hold at -35.7 ps where sign-off reads -16.7 ps (run T18), since its session reads the
-constraints before the parasitics and the port budgets then count from other registers.
-Read the other way round in run T12, the session's slack agreed with sign-off but the SS
-view moved by up to 57.1 ps against flat timing and failed the check, so the views are
-written as before.
+no OCV derate, which the switch's own constraints must add. The figures file beside each
+view gives the worst slack of the session that wrote it. That session reads the constraints
+before the parasitics, so its port budgets can count from other registers than sign-off's.
+In run T20 the files agree with sign-off (setup +2.1 ps at SS, hold +6.7 ps at FF), and in
+run T18 they read setup 12.4 ps and hold 19.0 ps better. Read the other way round in run
+T12, the session's slack agreed with sign-off but the SS view moved by up to 57.1 ps against
+flat timing and failed the check, so the views are written as before.
 
 Clocks
 ------
@@ -257,40 +254,40 @@ clocks must run during any reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 576.4
-     - 428.9
-     - 346.6
-     - T18, hand-off
+     - 545.5
+     - 424.9
+     - 360.2
+     - T20, hand-off
    * - ``reg_clk`` mean register arrival
-     - 117.2
-     - 86.1
-     - 67.7
-     - T18, hand-off
+     - 78.3
+     - 61.9
+     - 52.7
+     - T20, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 334.0
-     - 270.9
-     - 239.0
-     - T18, tap table
+     - 343.7
+     - 278.1
+     - 245.2
+     - T20, tap table
    * - spread of the eight taps
-     - 20.0
-     - 18.7
-     - 18.2
-     - T18, tap table
+     - 7.3
+     - 7.2
+     - 7.5
+     - T20, tap table
    * - partition's mean register arrival below its clock pin
-     - 220.5
-     - 175.3
-     - 152.6
-     - P10, partition views
+     - 205.2
+     - 163.6
+     - 142.6
+     - P11, partition views
 
 The hand-off figures start from an ideal edge at the pin, as the Liberty views do. The final
 stage's start from the BUFx4 that the SDC puts on every input, clock pins included.
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
-levels at SS with OCV, the latest sinks, the allocator's rows, are clocked 702.8 ps after
-the pin edge, the skew is 142.3 ps and the taps lie within 21.1 ps (runs P10 and T18, flat
-clock script). The partitions' registers arrive at 560.5 to 624.2 ps, the top's at 598.1
-to 702.8 ps and the counter macros at 571.2 to 668.7 ps. The mean arrival moves by about
-230 ps between SS and FF, and each corner's Liberty view carries its own.
+levels at SS with OCV, the latest sink, the read clock of counter macro 6, is clocked
+636.7 ps after the pin edge, the skew is 67.4 ps and the taps lie within 7.9 ps (runs P11
+and T20, flat clock script). The partitions' registers arrive at 570.6 to 616.9 ps, the
+top's at 569.2 to 627.7 ps and the counter macros at 587.2 to 636.7 ps. The mean arrival
+moves by about 185 ps between SS and FF, and each corner's Liberty view carries its own.
 
 Resets
 ------
@@ -369,14 +366,14 @@ Power
      - Value
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
-     - 102.340 mW
-     - P10 and T18, idle power script
+     - 103.140 mW
+     - P11 and T20, idle power script
    * - standard-cell power idle, root gate closed
-     - 8.126 mW, 7.94% of full load against at most 15%
-     - P10 and T18, idle power script
+     - 8.020 mW, 7.78% of full load against at most 15%
+     - P11 and T20, idle power script
    * - one partition on the workload, SS, macros by Liberty only
-     - 31.16 mW
-     - P10, sign-off
+     - 31.14 mW
+     - P11, sign-off
    * - SRAM power assumed for the drop analysis
      - 8.4 mW per partition, 9.6 mW in the top
      - specification
@@ -384,23 +381,23 @@ Power
      - 303 mW
      - specification, section Budgets
    * - static IR drop, top
-     - 1.56% on VDD, 1.30% on VSS, against 2.0%
-     - T18, sign-off
+     - 1.57% on VDD, 1.30% on VSS, against 2.0%
+     - T20, sign-off
    * - static IR drop, partition
      - 0.370% on VDD, 0.356% on VSS, against 0.5%
-     - P10, sign-off
+     - P11, sign-off
 
 Power enters through bumps on M9. The bump sites lie on a 40 um grid of 15 columns and 7
 rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only power, in
 2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
 three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
 VSS feed points, which the hand-off lists as the bump points the grid was judged with
-(``chimbote_a2a_power_sources.toml``, run T18). The LEF abstract gives the M9 straps as the
+(``chimbote_a2a_power_sources.toml``, run T20). The LEF abstract gives the M9 straps as the
 supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
 that feeds the straps at those points.
 
-The worst drop on VDD is 10.9 mV (1.56%) at the counter macro
-``u_offset_allocator.u_counter_ram_1`` in the spine (run T18, sign-off).
+The worst drop on VDD is 11.0 mV (1.57%) at the counter macro
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T20, sign-off).
 The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
 floorplan, section Power grid.
 
@@ -414,7 +411,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P10 and T18, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P11 and T20, hand-off)
    :header-rows: 1
 
    * - Chain
@@ -425,13 +422,13 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
      - Through
    * - 0 to 3
      - ``clk``
-     - 5,480 (chains 0 and 2) or 5,484 (1 and 3)
+     - 5,496 (chain 0) or 5,500 (1 to 3)
      - true
      - 4 each, one per partition
      - partitions 0, 1, 2, 3, chain k of each
    * - 4 to 7
      - ``clk``
-     - 5,480 (chains 4 and 6) or 5,484 (5 and 7)
+     - 5,496 (chain 4) or 5,500 (5 to 7)
      - true
      - 4 each, one per partition
      - partitions 4, 5, 6, 7, chain k - 4 of each
@@ -454,33 +451,35 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
      - none
      - the register side
 
-Partition chains 0 and 2 hold 1,370 flops and chains 1 and 3 hold 1,371. A pattern
+Partition chain 0 holds 1,374 flops and chains 1 to 3 hold 1,375. A pattern
 shifted in at ``scan_in[c]`` leaves ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays (run T18). Flat at SS in ``shift`` setup passes by 828.4 ps and
-hold by 18.0 ps, and at FF hold passes by 2.7 ps, as in ``func`` (runs P10 and T18, flat
-timing script). The top's own sign-off misses hold in ``shift`` at FF by 16.7 ps on the
-``txP_ready`` inputs, as in ``func``, and meets it everywhere else (run T18).
+netlists, without delays (run T20). Flat at SS in ``shift`` setup passes by 838.1 ps and
+hold by 13.6 ps, and at FF hold passes by 6.1 ps, as in ``func`` (runs P11 and T20, flat
+timing script). The top's own sign-off meets setup and hold in ``shift`` at every corner
+(run T20).
 
 Open items
 ----------
 
 The partition's sign-off run says ``SIGNOFF PASS`` (run P11), and so does the top's
-(run T19), while flat timing and the flat clock's insertion miss. Every miss below stands in the sign-off's list of pending items with
-its figure, or is a known limit of the views.
+(run T20). Flat timing passes, and the flat clock's insertion misses. Every miss below
+stands in the sign-off's list of pending items with its figure, or is a known limit of the
+views.
 
-* Flat timing misses setup by 0.7 ps at SS on one endpoint, from ``tx4_ready`` to a clock
-  gate enable inside partition 4 (runs P11 and T19). Hold passes flat, by 13.6 ps at SS
-  and 6.1 ps at FF. The partition's timing view gives its input pins scalar setup and
-  hold, without the 5% derate inside, so a crossing reads a few ps better at the top than
-  flat, and an integrator who times against the views must allow for it. Every input pin
-  of the view carries a 320 ps transition limit, which the top's repair and sign-off meet.
+* The partition's timing view gives its input pins scalar setup and hold, without the 5%
+  derate inside, so a crossing reads about 6 ps better at the top than flat (runs P11 and
+  T19, ``txP_ready``), and an integrator who times against the views must allow for it.
+  Our top's last ECO round holds its port paths to 12 ps at SS for that reason, and flat
+  timing passes with setup +2.1 ps at SS and hold +13.6 ps at SS and +6.1 ps at FF (runs
+  P11 and T20). Every input pin of the view carries a 320 ps transition limit, which the
+  top's repair and sign-off meet.
 * The top's clock meets its flat skew and tap targets (67.4 ps and 7.9 ps at SS with OCV)
-  and misses insertion at 636.7 ps against 595 ps (runs P11 and T19). The partition's
+  and misses insertion at 636.7 ps against 595 ps (runs P11 and T20). The partition's
   registers spread over 66.4 ps at SS (run P11), more than the flat skew budget leaves
   them.
-* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T19, sign-off), with
-  run T18's four survivors. Of them, one holds the root gate open
+* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T20, sign-off), with
+  the same four survivors as run T18. Of them, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
   port timing, and one changes only the bank choice for ranks that compete, which the
   specification leaves to the RTL.

@@ -1,7 +1,7 @@
 Chimbote-A2A tap arrivals
 =========================
 
-Run T19 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
+Run T20 made this table from the routed top, with parasitics extracted by OpenRCX from its routing. Arrivals are taken midway between the early and late rise at each partition's clock pin, without OCV.
 
 .. list-table::
    :header-rows: 1

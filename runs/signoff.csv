@@ -3,7 +3,7 @@ chimbote_a2a,bench_cycles,8327
 chimbote_a2a,bench_four_destinations_tokens_per_cycle,4
 chimbote_a2a,bench_single_destination_tokens_per_cycle,4
 chimbote_a2a,bench_sustained_tokens_per_cycle,4
-chimbote_a2a,cell_area_um2,5467.53
+chimbote_a2a,cell_area_um2,5467.6
 chimbote_a2a,core_area_um2,158412
 chimbote_a2a,die_area_um2,162099
 chimbote_a2a,excepted_endpoints,360

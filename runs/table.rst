@@ -376,3 +376,15 @@ placement is the placer's routability estimate, not a global route.
      - 0 (sign-off)
      - 5,468 (hold-buffer script)
      - t19_slvt_top.rst
+   * - T20
+     - chimbote_a2a
+     - 2ded03c
+     - run T19's layout to the sixth ECO round, then the port-path trim held to 12 ps at
+       SS, final stage, hand-off, sign-off (``SIGNOFF PASS``) and own checks
+     - +2.1 (final stage); flat +2.1, ``txP_ready`` into the partitions +6.0
+     - 0 (final stage); flat 0
+     - +6.7 at FF (final stage); flat +6.1 at FF
+     - 0
+     - 0 (sign-off)
+     - 5,468 (hold-buffer script)
+     - t20_port_margin.rst
