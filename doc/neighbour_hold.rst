@@ -2,8 +2,8 @@ Hold closure between neighbours
 ===============================
 
 We generated this section with ``python3 scripts/flat/neighbour_table.py --build build/flat --run
-'runs P10 and T18'`` from the flat timing sessions at SS and FF in func and shift on both levels'
-final netlists and SPEF of runs P10 and T18, at commit b3bab56ae4. All slacks are in ps, with the 10
+'runs P11 and T20'`` from the flat timing sessions at SS and FF in func and shift on both levels'
+final netlists and SPEF of runs P11 and T20, at commit 0810555f82. All slacks are in ps, with the 10
 ps hold and 35 ps setup uncertainty and 5% OCV of the sign-off constraints. The scan classes come
 from the shift sessions and every other class from the func sessions.
 
@@ -25,28 +25,28 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - Common clock point (credit FF / SS)
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 50.2
-     - 39.7
-     - 876.9
+     - 38.6
+     - 63.5
+     - 811.3
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_7/Y`` (32.1 / 48.6)
+     - ``clock_tap_3/Y`` (32.0 / 47.9)
    * - Partition and station A
      - station A to partition (``rst``)
-     - 36.7
-     - 180.5
-     - 765.7
+     - 49.3
+     - 170.6
+     - 792.4
      - 0 (0.00)
-     - 16 (1.17)
-     - ``clock_tap_1/Y`` (33.7 / 50.2)
+     - 8 (0.82)
+     - ``clock_tap_5/Y`` (33.2 / 49.9)
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 36.8
-     - 199.1
-     - 507.9
+     - 41.2
+     - 181.9
+     - 508.5
      - 0 (0.00)
-     - 21720 (1583.39)
-     - ``clock_column_0/Y`` (31.0 / 46.3)
+     - 4864 (496.42)
+     - ``clock_column_2/Y`` (30.2 / 45.6)
    * - Station B and partitions
      - partitions to station B
      - no path
@@ -57,60 +57,60 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - -
    * - Stations and allocator
      - stations to allocator
-     - 15.1
-     - 31.9
-     - 587.8
-     - 26 (2.65)
+     - 13.6
+     - 49.2
+     - 650.0
+     - 48 (4.90)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (10.9 / 20.4)
+     - ``clock_trunk_1/Y`` (11.2 / 20.7)
    * - Stations and allocator
      - allocator to stations
      - 17.5
-     - 96.2
-     - 359.1
-     - 368 (37.56)
+     - 75.1
+     - 488.1
+     - 233 (23.78)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (10.9 / 20.4)
+     - ``clock_trunk_1/Y`` (11.2 / 20.7)
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
-     - 5072.5
-     - 5155.6
-     - 4588.0
+     - 5057.5
+     - 5131.7
+     - 4608.3
      - 0 (0.00)
-     - 84 (6.12)
-     - ``clock_pair_west/Y`` (28.1 / 42.0)
+     - 24 (2.45)
+     - ``clock_centre/Y`` (21.1 / 33.2)
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 67.1
-     - 192.0
-     - 6437.7
+     - 58.6
+     - 158.6
+     - 6456.1
+     - 0 (0.00)
      - 8 (0.82)
-     - 28 (2.04)
      - none, a port is one end
    * - Scan ports
      - row's last partition to ``scan_out`` ports
-     - 5077.6
-     - 5132.6
-     - 1720.2
+     - 5085.2
+     - 5150.7
+     - 1725.7
      - 0 (0.00)
      - 0 (0.00)
      - none, a port is one end
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 20.9
-     - 261.8
-     - -160.3
-     - 23 (2.35)
-     - 1464 (106.73)
-     - ``clock_trunk_1/Y`` (10.9 / 20.4)
+     - 19.4
+     - 179.6
+     - 304.6
+     - 0 (0.00)
+     - 368 (37.56)
+     - ``clock_trunk_1/Y`` (11.2 / 20.7)
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 40.6
-     - 18.0
-     - 871.7
+     - 44.7
+     - 68.7
+     - 846.7
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_3/Y`` (32.3 / 48.6)
+     - ``clock_tap_3/Y`` (32.0 / 47.9)
 
 The worst slack of each class by partition follows, as hold at FF and at SS, then setup at SS. A
 station B serves the north and the south partition of its column, so its figures stand under both. A
@@ -131,71 +131,71 @@ dash marks a partition that the class does not reach.
      - ``u_partition_7``
    * - Partition and station A
      - partition to station A (``alloc_req_*``, ``busy``)
-     - 61.0 / 61.2 / 890.9
-     - 64.6 / 66.1 / 886.4
-     - 58.9 / 52.5 / 903.6
-     - 51.7 / 39.7 / 913.3
-     - 63.2 / 67.6 / 884.1
-     - 63.1 / 64.5 / 889.7
-     - 66.4 / 69.9 / 876.9
-     - 50.2 / 40.1 / 911.1
+     - 49.5 / 81.7 / 819.5
+     - 47.8 / 78.3 / 822.8
+     - 43.6 / 70.2 / 825.8
+     - 38.6 / 64.7 / 832.7
+     - 41.5 / 68.0 / 835.6
+     - 48.8 / 79.9 / 823.3
+     - 44.9 / 80.1 / 811.3
+     - 38.8 / 63.5 / 828.8
    * - Partition and station A
      - station A to partition (``rst``)
-     - 40.6 / 192.8 / 799.8
-     - 36.7 / 180.5 / 809.7
-     - 51.8 / 218.1 / 770.4
-     - 51.6 / 215.2 / 773.2
-     - 39.7 / 189.4 / 802.2
-     - 40.1 / 190.2 / 800.8
-     - 52.1 / 213.4 / 772.9
-     - 54.8 / 219.8 / 765.7
+     - 51.4 / 178.1 / 832.9
+     - 49.3 / 170.9 / 840.2
+     - 60.3 / 198.2 / 805.3
+     - 57.7 / 188.5 / 817.1
+     - 60.6 / 194.0 / 815.1
+     - 49.3 / 170.6 / 840.6
+     - 69.6 / 211.6 / 792.4
+     - 57.8 / 188.5 / 816.9
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
-     - 43.6 / 209.9 / 586.4
-     - 51.0 / 231.4 / 512.3
-     - 48.7 / 220.1 / 562.4
-     - 42.9 / 210.2 / 543.5
-     - 36.8 / 199.1 / 585.6
-     - 53.5 / 238.3 / 507.9
-     - 57.9 / 255.3 / 530.1
-     - 42.7 / 217.3 / 542.0
+     - 47.3 / 191.2 / 617.7
+     - 49.4 / 197.9 / 607.8
+     - 41.2 / 181.9 / 605.0
+     - 43.8 / 187.6 / 593.5
+     - 46.8 / 195.3 / 612.2
+     - 52.0 / 203.4 / 601.9
+     - 46.5 / 194.6 / 508.5
+     - 50.9 / 194.1 / 590.8
    * - Stations and allocator
      - stations to allocator
-     - 60.2 / 44.0 / 587.8
-     - 40.1 / 31.9 / 716.6
-     - 23.2 / 49.8 / 811.0
-     - 15.1 / 95.7 / 759.2
-     - 60.2 / 44.0 / 655.7
-     - 40.1 / 31.9 / 730.5
-     - 23.2 / 40.3 / 818.8
-     - 15.1 / 99.2 / 681.9
+     - 41.5 / 66.6 / 650.0
+     - 44.2 / 86.1 / 710.8
+     - 23.8 / 72.7 / 750.5
+     - 13.6 / 100.1 / 728.2
+     - 41.5 / 66.6 / 650.6
+     - 35.5 / 56.5 / 732.3
+     - 23.8 / 49.2 / 750.5
+     - 13.6 / 100.1 / 683.9
    * - Stations and allocator
      - allocator to stations
-     - 49.6 / 177.8 / 454.4
-     - 17.5 / 117.9 / 550.8
-     - 22.3 / 104.1 / 437.9
-     - 19.4 / 96.2 / 359.1
-     - 49.6 / 177.8 / 454.4
-     - 17.5 / 117.9 / 550.8
-     - 22.3 / 104.1 / 437.9
-     - 19.4 / 96.2 / 359.1
+     - 28.5 / 155.5 / 488.1
+     - 17.5 / 121.4 / 614.1
+     - 32.4 / 123.5 / 577.4
+     - 25.8 / 75.1 / 511.7
+     - 28.5 / 155.5 / 488.1
+     - 17.5 / 121.4 / 614.1
+     - 31.3 / 123.5 / 577.4
+     - 25.8 / 75.1 / 511.7
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
      - - / - / -
-     - 5072.5 / 5155.6 / 4621.7
-     - 5088.8 / 5172.6 / 4588.0
-     - 5072.9 / 5158.4 / 4619.7
+     - 5063.7 / 5140.5 / 4620.1
+     - 5059.7 / 5134.1 / 4608.3
+     - 5064.8 / 5145.8 / 4613.0
      - - / - / -
-     - 5074.3 / 5157.9 / 4620.0
-     - 5087.2 / 5170.9 / 4590.0
-     - 5073.1 / 5158.6 / 4619.6
+     - 5062.3 / 5139.7 / 4622.6
+     - 5057.5 / 5131.7 / 4611.6
+     - 5064.5 / 5145.6 / 4613.7
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 77.5 / 208.6 / 6437.7
+     - 59.8 / 166.3 / 6456.1
      - - / - / -
      - - / - / -
      - - / - / -
-     - 67.1 / 192.0 / 6490.8
+     - 58.6 / 158.6 / 6512.8
      - - / - / -
      - - / - / -
      - - / - / -
@@ -204,31 +204,31 @@ dash marks a partition that the class does not reach.
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5077.6 / 5132.6 / 1732.5
+     - 5085.3 / 5150.7 / 1725.7
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5081.9 / 5141.9 / 1720.2
+     - 5085.2 / 5151.1 / 1726.1
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 80.4 / 359.5 / 382.4
-     - 30.7 / 291.4 / 492.5
-     - 51.1 / 295.7 / -29.7
-     - 145.4 / 469.6 / -153.0
-     - 92.9 / 376.3 / 372.4
-     - 20.9 / 261.8 / 493.9
-     - 61.7 / 327.3 / 10.4
-     - 155.1 / 483.4 / -160.3
+     - 73.4 / 274.6 / 485.6
+     - 22.2 / 192.9 / 587.5
+     - 36.3 / 192.1 / 450.9
+     - 151.7 / 396.7 / 316.0
+     - 83.5 / 284.9 / 470.3
+     - 21.6 / 179.6 / 594.1
+     - 19.4 / 182.2 / 482.7
+     - 152.5 / 405.4 / 304.6
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
-     - 52.7 / 44.1 / 876.3
-     - 51.0 / 39.7 / 871.7
-     - 48.2 / 32.0 / 891.0
-     - 40.6 / 18.0 / 901.2
-     - 53.0 / 47.1 / 877.2
-     - 50.8 / 41.5 / 879.3
-     - 46.8 / 33.7 / 904.6
-     - 42.4 / 24.9 / 900.1
+     - 55.4 / 87.5 / 846.7
+     - 52.5 / 80.1 / 847.5
+     - 50.2 / 76.4 / 852.2
+     - 44.7 / 69.1 / 858.4
+     - 45.3 / 70.7 / 861.4
+     - 53.9 / 83.3 / 851.0
+     - 45.7 / 73.8 / 867.9
+     - 45.0 / 68.7 / 861.5
 
 We found no timed path from partitions to station B. No partition pin drives station B in the top's
 RTL, so that direction is looked for but not required.
