@@ -5,7 +5,7 @@
 # write only in HANDOFF, so HANDOFF=/some/folder makes a trial hand-off beside the real one.
 HANDOFF ?= $(BUILD)/handoff
 # The partition's run, then the top's
-HANDOFF_RUNS ?= P11 T20
+HANDOFF_RUNS ?= P11 T21
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 

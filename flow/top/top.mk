@@ -104,7 +104,7 @@ top-place: $(TOP_BUILD)/place/3_place.odb $(TOP_BUILD)/place/3_place.png
 # OWN STAGES AFTER PLACEMENT
 # Same as a floorplan stage, with the run name and the document that the
 # clock tree stage writes its tap table into.
-TOP_RUN      ?= T20
+TOP_RUN      ?= T21
 TOP_STEP_ENV := $(TOP_ENV) TOP_RUN=$(TOP_RUN) DOC_TAP_TABLE=doc/tap_arrivals.rst
 define top_step
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
@@ -242,11 +242,12 @@ TOP_ECO_FIFTH := ECO_BALANCE=1 ECO_SLEW_SPLIT=1 ECO_PARTITION_HOLD_MARGIN=18
 $(TOP_BUILD)/eco5/5_8_eco.odb: $(TOP_BUILD)/eco4/5_7_eco.odb $(call signature,top_eco_fifth,$(TOP_ECO_FILES),$(TOP_ECO_FIFTH))
 	$(call top_eco_round,$(TOP_BUILD)/eco5,5_8,$(TOP_BUILD)/eco4/5_7_eco.odb,$(TOP_ECO_FIFTH))
 
-# TREE REPEATERS, TAP TRIM AND LAST ROUND
-# A tree net that the fifth round's extraction still finds over the slew limit gets
-# a repeater at its middle, and the earlier pair of the tree gets delay buffers that
-# bring the taps together (see tree_slew.tcl). A sixth round balances every group to
-# the taps' new mean and repairs as the fifth did.
+# ROOT GATE, TREE REPEATERS, TAP TRIM AND LAST ROUND
+# The root gate takes its SLVT twin of the same footprint. A tree net that the fifth
+# round's extraction still finds over the slew limit gets a repeater at its middle,
+# and the earlier pair of the tree gets delay buffers that bring the taps together
+# (see tree_slew.tcl). A sixth round balances every group to the taps' new mean and
+# repairs as the fifth did.
 $(TOP_BUILD)/eco6/5_9_tree.odb: $(TOP_BUILD)/eco5/5_8_eco.odb \
   $(call signature,top_tree_slew,flow/top/tree_slew.tcl flow/top/slew_split.tcl flow/top/common.tcl flow/top/libraries.tcl \
   flow/top/clock_figures.tcl flow/top/crossings.tcl flow/top/eco_common.tcl flow/top/tree_opens.py $(TOP_SDC))

@@ -19,6 +19,23 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
+# ROOT GATE
+# The RTL's clock gate wrapper gives the root gate an RVT ICGx1, which took
+# 45.0 ps at SS in run T20 ahead of every gated sink. Its SLVT twin has the
+# same footprint and pins, so the swap moves no wire, and every gated sink
+# comes about 19 ps earlier. The next round balances the free-running group to it.
+set root_gate_master ICGx1_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] && [[$inst findITerm CLK] getNet] eq [[$block findBTerm clk] getNet]} {
+    set frozen [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $root_gate_master]
+    $inst setDoNotTouch $frozen
+    puts "root gate: [$inst getName] [$master getName] > $root_gate_master"
+  }
+}
+
 # REPEATERS
 # The ECO rounds leave tree nets alone. A group's head may still drive a long
 # wire to the first buffer of its chain: in run T12's fifth round,
