@@ -8,8 +8,8 @@ register arrival, so that the skew limit can hold flat across both levels. The r
 port runs on its own clock, ``reg_clk``, asynchronous to ``clk``. The insertion, skew
 and tap budgets are derived in Chimbote-A2A specification, section Budgets. Both trees
 are built (runs P2, P3 and T2). The table of tap arrivals is in Chimbote-A2A tap
-arrivals. On the routed top of run T20 the taps lie within 7.9 ps of each other flat, and
-flat insertion and skew are 636.7 ps and 67.4 ps, against 20 ps, 595 ps and 100 ps (see
+arrivals. On the routed top of run T21 the taps lie within 7.9 ps of each other flat, and
+flat insertion and skew are 618.0 ps and 67.4 ps, against 20 ps, 595 ps and 100 ps (see
 the README's open items).
 
 Clocks and modes
@@ -57,7 +57,9 @@ the west end of the spine. It reads the die, the spine between the partition row
 eight partitions' clock pins and the supply straps by query, so it serves another
 outline or another count of columns without change.
 
-#. The root clock gate sits next to the pin on the spine centre line.
+#. The root clock gate sits next to the pin on the spine centre line. The RTL's clock
+   gate wrapper names an RVT ICGx1, and the ECO's tree stage swaps it for the SLVT ICGx1
+   of the same footprint, which takes 27.6 ps at SS in place of 45.0 ps (run T21).
 #. The trunk runs east to the die centre in one segment of about 290 um, one gap of the
    M6 supply straps north of the centre line. The ECO's trunk stage later adds a repeater
    at its middle (see below).

@@ -9,7 +9,7 @@ pipeline stations, the register port and the root clock gate. The function is in
 Chimbote-A2A specification, the ports and registers in Chimbote-A2A interface, and the
 clock, reset and scan structure in Chimbote-A2A clocking.
 
-The current RTL is laid out as the partition of run P11 and the top of run T20. Both say
+The current RTL is laid out as the partition of run P11 and the top of run T21. Both say
 ``SIGNOFF PASS``, and the state of the flat checks is in section Open items. Figures marked
 *hand-off* were taken by the hand-off sessions from those databases. The views are made by
 ``make handoff`` and listed with their checksums in the hand-off's manifest.
@@ -57,12 +57,12 @@ so every path through an SRAM is an estimate.
 Pins
 ----
 
-The die is 576.72 x 281.07 um with its origin at the south-west corner (run T20). Pins sit on
+The die is 576.72 x 281.07 um with its origin at the south-west corner (run T21). Pins sit on
 M5 on the north and south edges and on M4 on the west and east edges. Partitions 0 to 3 face
 north and 4 to 7 face south, and each port's pins lie over its own partition, the ingress
 over the west part and the egress over the east part.
 
-.. list-table:: Pins by edge (run T20)
+.. list-table:: Pins by edge (run T21)
    :header-rows: 1
 
    * - Edge
@@ -93,7 +93,7 @@ over the west part and the egress over the east part.
      - 11
      - x = 576.6, y = 138.5 to 143.3
 
-.. list-table:: Port columns on the north and south edges (x in um, run T20)
+.. list-table:: Port columns on the north and south edges (x in um, run T21)
    :header-rows: 1
 
    * - Ports
@@ -165,13 +165,13 @@ The constraints assume inputs driven by a BUFx4_ASAP7_75t_R and loads of 4 fF on
 from a register and no output depends combinationally on an input.
 
 The Liberty check timed every data port from an ideal edge at its clock pin, with zero delay
-outside, once on the flat netlists and parasitics and once on the Liberty view (runs P11 and T20,
+outside, once on the flat netlists and parasitics and once on the Liberty view (runs P11 and T21,
 hand-off). The tables give the flat figures, nominal, without the OCV derates and the
 uncertainty that the budgets include. An input's latest arrival counts from the edge that
 launches it outside, so it includes one period (1,176 ps, or 10 ns for the register port), and
 its hold is how long after the pin edge it must stay stable.
 
-.. list-table:: Inputs seen from the clock pin (ps, runs P11 and T20, hand-off)
+.. list-table:: Inputs seen from the clock pin (ps, runs P11 and T21, hand-off)
    :header-rows: 1
 
    * - Ports
@@ -180,48 +180,48 @@ its hold is how long after the pin edge it must stay stable.
      - Hold after the edge, SS
      - Hold after the edge, FF
    * - ``rxP_valid``
-     - 1,237.7
-     - 1,222.4
-     - 347.1
-     - 282.4
+     - 1,220.8
+     - 1,211.7
+     - 329.8
+     - 278.2
    * - ``rxP_data``
-     - 1,371.1
-     - 1,404.0
-     - 345.8
-     - 290.5
+     - 1,358.6
+     - 1,400.2
+     - 332.3
+     - 286.3
    * - ``txP_ready``
-     - 1,246.5
-     - 1,299.6
-     - 357.6
-     - 299.4
+     - 1,232.6
+     - 1,295.0
+     - 344.1
+     - 293.7
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 9,687.5
      - 9,836.3
      - none
      - none
 
-.. list-table:: Outputs seen from the clock pin (ps, runs P11 and T20, hand-off)
+.. list-table:: Outputs seen from the clock pin (ps, runs P11 and T21, hand-off)
    :header-rows: 1
 
    * - Ports
      - Clock to output, SS
      - Clock to output, FF
    * - ``rxP_ready``
-     - 757.6 to 765.0
-     - 484.2 to 491.9
+     - 745.1 to 752.5
+     - 480.3 to 488.0
    * - ``txP_valid``, ``txP_data``, ``txP_count``, ``txP_dest``, ``txP_context``
-     - 675.0 to 799.2
-     - 446.1 to 509.9
+     - 662.5 to 786.7
+     - 442.2 to 506.1
    * - ``reg_ack``, ``reg_rdata``
      - 320.9 to 447.0
      - 176.0 to 229.9
 
-Because the block's registers are clocked 360 to 546 ps after the pin edge on average
-(section Clocks), the ``clk`` inputs must stay stable for up to 358 ps after it. The register
+Because the block's registers are clocked 356 to 532 ps after the pin edge on average
+(section Clocks), the ``clk`` inputs must stay stable for up to 345 ps after it. The register
 port's inputs have no hold requirement, since they may change up to 16 ps (FF) to 60 ps (SS)
-before the edge. The views agree with the flat timing within 6.6 ps for setup at SS, 3.9 ps
-at TT and 2.6 ps at FF, and within 35.4 ps for hold at SS, 25.7 ps at TT and 20.7 ps at FF
-(run T20). The check allows 15 ps, and 5% more of the figure for hold. A view of the wrong
+before the edge. The views agree with the flat timing within 6.4 ps for setup at SS, 3.8 ps
+at TT and 2.6 ps at FF, and within 34.4 ps for hold at SS, 25.1 ps at TT and 20.4 ps at FF
+(run T21). The check allows 15 ps, and 5% more of the figure for hold. A view of the wrong
 corner fails it: the fast view timed against the flat SS netlist differs on 5,067 port
 checks, worst by 320.4 ps on ``tx6_valid`` setup (run T11).
 
@@ -230,7 +230,7 @@ check is up to about 4% later than the flat early timing. The views hold nominal
 no OCV derate, which the switch's own constraints must add. The figures file beside each
 view gives the worst slack of the session that wrote it. That session reads the constraints
 before the parasitics, so its port budgets can count from other registers than sign-off's.
-In run T20 the files agree with sign-off (setup +2.1 ps at SS, hold +6.7 ps at FF), and in
+In run T21 the files agree with sign-off (setup +2.1 ps at SS, hold +6.7 ps at FF), and in
 run T18 they read setup 12.4 ps and hold 19.0 ps better. Read the other way round in run
 T12, the session's slack agreed with sign-off but the SS view moved by up to 57.1 ps against
 flat timing and failed the check, so the views are written as before.
@@ -254,25 +254,25 @@ clocks must run during any reset.
      - FF
      - Run
    * - ``core_clk`` mean register arrival, the top with its partitions
-     - 545.5
-     - 424.9
-     - 360.2
-     - T20, hand-off
+     - 532.4
+     - 417.8
+     - 356.1
+     - T21, hand-off
    * - ``reg_clk`` mean register arrival
      - 78.3
      - 61.9
      - 52.7
-     - T20, hand-off
+     - T21, hand-off
    * - mean tap arrival at the partitions' clock pins
-     - 343.7
-     - 278.1
-     - 245.2
-     - T20, tap table
+     - 326.7
+     - 268.5
+     - 239.7
+     - T21, tap table
    * - spread of the eight taps
      - 7.3
      - 7.2
      - 7.5
-     - T20, tap table
+     - T21, tap table
    * - partition's mean register arrival below its clock pin
      - 205.2
      - 163.6
@@ -284,10 +284,10 @@ stage's start from the BUFx4 that the SDC puts on every input, clock pins includ
 
 The insertion target is 595 ps at SS with OCV and the skew limit 100 ps. Flat across both
 levels at SS with OCV, the latest sink, the read clock of counter macro 6, is clocked
-636.7 ps after the pin edge, the skew is 67.4 ps and the taps lie within 7.9 ps (runs P11
-and T20, flat clock script). The partitions' registers arrive at 570.6 to 616.9 ps, the
-top's at 569.2 to 627.7 ps and the counter macros at 587.2 to 636.7 ps. The mean arrival
-moves by about 185 ps between SS and FF, and each corner's Liberty view carries its own.
+618.0 ps after the pin edge, the skew is 67.4 ps and the taps lie within 7.9 ps (runs P11
+and T21, flat clock script). The partitions' registers arrive at 551.9 to 598.2 ps, the
+top's at 550.6 to 609.0 ps and the counter macros at 568.5 to 618.0 ps. The mean arrival
+moves by about 176 ps between SS and FF, and each corner's Liberty view carries its own.
 
 Resets
 ------
@@ -367,10 +367,10 @@ Power
      - Run
    * - standard-cell power at full load, flat at SS, macros left out
      - 103.140 mW
-     - P11 and T20, idle power script
+     - P11 and T21, idle power script
    * - standard-cell power idle, root gate closed
-     - 8.020 mW, 7.78% of full load against at most 15%
-     - P11 and T20, idle power script
+     - 8.018 mW, 7.77% of full load against at most 15%
+     - P11 and T21, idle power script
    * - one partition on the workload, SS, macros by Liberty only
      - 31.14 mW
      - P11, sign-off
@@ -382,7 +382,7 @@ Power
      - specification, section Budgets
    * - static IR drop, top
      - 1.57% on VDD, 1.30% on VSS, against 2.0%
-     - T20, sign-off
+     - T21, sign-off
    * - static IR drop, partition
      - 0.370% on VDD, 0.356% on VSS, against 0.5%
      - P11, sign-off
@@ -392,12 +392,12 @@ rows, VDD and VSS alternating like a chessboard. The M8 and M9 meshes carry only
 2 um straps with 1 um between a VDD and a VSS strap. Each bump's 16 um pad covers two or
 three M9 straps of its own net and feeds each at three points. That gives 411 VDD and 414
 VSS feed points, which the hand-off lists as the bump points the grid was judged with
-(``chimbote_a2a_power_sources.toml``, run T20). The LEF abstract gives the M9 straps as the
+(``chimbote_a2a_power_sources.toml``, run T21). The LEF abstract gives the M9 straps as the
 supply pins, 96 shapes for VDD and 97 for VSS. The drop figures hold only for a package
 that feeds the straps at those points.
 
 The worst drop on VDD is 11.0 mV (1.57%) at the counter macro
-``u_offset_allocator.u_counter_ram_1`` in the spine (run T20, sign-off).
+``u_offset_allocator.u_counter_ram_1`` in the spine (run T21, sign-off).
 The grid's sizes follow from a breakdown of run T5's drop by layer, in Chimbote-A2A
 floorplan, section Power grid.
 
@@ -411,7 +411,7 @@ both controls are 0. Every scan flop is an SDFHx1, whose only output is QN, so a
 inverted once per flop it passes. Each partition chain ends on a lockup latch in front of its
 ``scan_out``, which holds the last bit for half a shift cycle.
 
-.. list-table:: Chains, traced through both final netlists (runs P11 and T20, hand-off)
+.. list-table:: Chains, traced through both final netlists (runs P11 and T21, hand-off)
    :header-rows: 1
 
    * - Chain
@@ -454,16 +454,16 @@ inverted once per flop it passes. Each partition chain ends on a lockup latch in
 Partition chain 0 holds 1,374 flops and chains 1 to 3 hold 1,375. A pattern
 shifted in at ``scan_in[c]`` leaves ``scan_out[c]`` after as many shift cycles as the chain has flops, true or inverted as the
 table says. The scan shift simulation passes through all eleven chains on both levels' final
-netlists, without delays (run T20). Flat at SS in ``shift`` setup passes by 838.1 ps and
-hold by 13.6 ps, and at FF hold passes by 6.1 ps, as in ``func`` (runs P11 and T20, flat
+netlists, without delays (run T21). Flat at SS in ``shift`` setup passes by 838.1 ps and
+hold by 13.6 ps, and at FF hold passes by 6.1 ps, as in ``func`` (runs P11 and T21, flat
 timing script). The top's own sign-off meets setup and hold in ``shift`` at every corner
-(run T20).
+(run T21).
 
 Open items
 ----------
 
 The partition's sign-off run says ``SIGNOFF PASS`` (run P11), and so does the top's
-(run T20). Flat timing passes, and the flat clock's insertion misses. Every miss below
+(run T21). Flat timing passes, and the flat clock's insertion misses. Every miss below
 stands in the sign-off's list of pending items with its figure, or is a known limit of the
 views.
 
@@ -472,13 +472,13 @@ views.
   T19, ``txP_ready``), and an integrator who times against the views must allow for it.
   Our top's last ECO round holds its port paths to 12 ps at SS for that reason, and flat
   timing passes with setup +2.1 ps at SS and hold +13.6 ps at SS and +6.1 ps at FF (runs
-  P11 and T20). Every input pin of the view carries a 320 ps transition limit, which the
+  P11 and T21). Every input pin of the view carries a 320 ps transition limit, which the
   top's repair and sign-off meet.
 * The top's clock meets its flat skew and tap targets (67.4 ps and 7.9 ps at SS with OCV)
-  and misses insertion at 636.7 ps against 595 ps (runs P11 and T20). The partition's
+  and misses insertion at 618.0 ps against 595 ps (runs P11 and T21). The partition's
   registers spread over 66.4 ps at SS (run P11), more than the flat skew budget leaves
   them.
-* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T20, sign-off), with
+* The bench's mutant draw catches 26 of 30 against a bar of 26 (run T21, sign-off), with
   the same four survivors as run T18. Of them, one holds the root gate open
   at its cell and only a probe inside the design sees it, two are out of reach of the
   port timing, and one changes only the bank choice for ranks that compete, which the

@@ -767,7 +767,7 @@ therefore set from the measured parts.
      - Measured
    * - root gate and H-tree, pin to tap
      - 280 ps
-     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table); 334.0 ps (run T18, tap table); 343.3 ps in the first ECO balance with the wide rule kept, against 361.1 ps without it (run T15); 343.7 ps with the tap trim (run T19, tap table)
+     - 368.5 ps with the tree routed among the signals (run T5); 275.4 ps and 273.6 ps on the tree's own extracted wires (runs T6 and T8, clock routing stage); 369.4 ps on the routed top (run T9, final stage); 335.0 ps with a repeater on the trunk (run T11, tap table); 337.6 ps (run T12, tap table); 343.4 ps (run T14, tap table); 334.0 ps (run T18, tap table); 343.3 ps in the first ECO balance with the wide rule kept, against 361.1 ps without it (run T15); 343.7 ps with the tap trim (run T19, tap table); 326.7 ps with an SLVT root gate (run T21, tap table)
    * - tap spread
      - 10 ps
      - 34.2 ps (run T5); 4.2 ps and 3.9 ps (runs T6 and T8, clock routing stage); 18.9 ps on the routed top with 11 tree nets open (run T8); 4.9 ps on the routed top, 5.3 ps flat with OCV (run T9); 4.1 ps on the routed top, 4.5 ps flat with OCV (run T11); 3.5 ps on the routed top, 3.8 ps flat with OCV (run T12); 14.2 ps on the routed top, 14.9 ps flat with OCV (run T14); 20.0 ps on the routed top, 21.1 ps flat with OCV (run T18); 20.4 ps on the fifth round, 7.3 ps on the routed top after the tap trim, 7.9 ps flat with OCV (run T19)
@@ -776,16 +776,16 @@ therefore set from the measured parts.
      - 277.8 ps, mean 220.6 ps (run P4); 276.5 ps, mean 206.2 ps (run P5 before its ECO); 254.0 ps, mean 206.5 ps (run P6); 251.4 ps, mean 220.5 ps (run P10); 242.3 ps, mean 205.2 ps (run P11)
    * - insertion, clock pin to the latest register
      - 570 ps, against the 595 ps limit
-     - 752.2 ps flat (runs P4 and T5, latest at the counter macros); 869.3 ps flat (runs P6 and T9, latest at the counter macros); 769.0 ps flat (runs P6 and T10); 700.1 ps flat (runs P6 and T11); 708.6 ps flat (runs P6 and T12); 675.6 ps flat (runs P6 and T14); 702.8 ps flat (runs P10 and T18); 636.7 ps flat (runs P11 and T19, latest at a counter macro)
+     - 752.2 ps flat (runs P4 and T5, latest at the counter macros); 869.3 ps flat (runs P6 and T9, latest at the counter macros); 769.0 ps flat (runs P6 and T10); 700.1 ps flat (runs P6 and T11); 708.6 ps flat (runs P6 and T12); 675.6 ps flat (runs P6 and T14); 702.8 ps flat (runs P10 and T18); 636.7 ps flat (runs P11 and T19, latest at a counter macro); 618.0 ps flat with an SLVT root gate (runs P11 and T21)
    * - partition skew, its own registers
      - 60 ps
      - 113.7 ps (run P4); 119.3 ps (run P5 before its ECO); 89.1 ps (run P6, with its skew trim); 71.8 ps (run P10); 66.4 ps (run P11)
    * - top register groups, against the partitions' mean register arrival
      - within 15 ps
-     - groups 38 ps apart after the balance at global route (run T5); top registers 640.7 to 826.3 ps flat against partition registers 588.5 to 655.7 ps (run T9, balanced at global route only); top registers 505.7 to 700.1 ps flat against partition registers 551.7 to 617.9 ps (run T11, balanced on the extracted wires); top registers 507.3 to 708.6 ps flat against partition registers 554.6 to 620.2 ps (run T12); top registers 602.4 to 675.6 ps flat against partition registers 553.6 to 630.3 ps (run T14); top registers 598.1 to 702.8 ps flat against partition registers 560.5 to 624.2 ps (runs P10 and T18); top registers 569.2 to 627.7 ps flat against partition registers 570.6 to 616.9 ps, with SLVT branches (runs P11 and T19)
+     - groups 38 ps apart after the balance at global route (run T5); top registers 640.7 to 826.3 ps flat against partition registers 588.5 to 655.7 ps (run T9, balanced at global route only); top registers 505.7 to 700.1 ps flat against partition registers 551.7 to 617.9 ps (run T11, balanced on the extracted wires); top registers 507.3 to 708.6 ps flat against partition registers 554.6 to 620.2 ps (run T12); top registers 602.4 to 675.6 ps flat against partition registers 553.6 to 630.3 ps (run T14); top registers 598.1 to 702.8 ps flat against partition registers 560.5 to 624.2 ps (runs P10 and T18); top registers 569.2 to 627.7 ps flat against partition registers 570.6 to 616.9 ps, with SLVT branches (runs P11 and T19); 550.6 to 609.0 ps against 551.9 to 598.2 ps (runs P11 and T21)
    * - flat skew
      - 60 + 10 + 2 x 15 = 100 ps, the limit
-     - 228.0 ps (runs P4 and T5); 280.7 ps (runs P6 and T9); 183.0 ps (runs P6 and T10); 194.4 ps (runs P6 and T11); 201.2 ps (runs P6 and T12); 122.0 ps (runs P6 and T14); 142.3 ps (runs P10 and T18); 67.4 ps (runs P11 and T19)
+     - 228.0 ps (runs P4 and T5); 280.7 ps (runs P6 and T9); 183.0 ps (runs P6 and T10); 194.4 ps (runs P6 and T11); 201.2 ps (runs P6 and T12); 122.0 ps (runs P6 and T14); 142.3 ps (runs P10 and T18); 67.4 ps (runs P11 and T19, and again in run T21)
 
 The taps' budget follows from the tree of run T6 on its own extracted wires, with one
 trunk segment and each level in its own gap of the M6 straps. The partition's skew budget leaves
@@ -808,11 +808,13 @@ against 554.6 to 620.2 ps. The top rebuilt in one piece (runs T13 and T14) reads
 675.6 ps against 553.6 to 630.3 ps, and the top of the mended RTL (run T18) 598.1 to
 702.8 ps against 560.5 to 624.2 ps. With SLVT register branches and the tap trim (runs
 P11 and T19) the top's registers lie from 569.2 to 627.7 ps against the partitions'
-570.6 to 616.9 ps, and the flat skew meets its limit at 67.4 ps. The budget stands,
-and the taps' share is what keeps the insertion over its limit.
+570.6 to 616.9 ps, and the flat skew meets its limit at 67.4 ps. With the SLVT root gate
+(run T21) every gated sink comes 19 ps earlier, and the flat insertion is 618.0 ps. The
+partitions' registers then miss the limit by 3.2 ps and the allocator's by 14.0 ps, since
+its groups come out 12 to 20 ps after their target at SS. The budget stands.
 
-Root-level gating spends 35 ps of insertion ahead of the tree, and the idle limit
-needs it. The structure is in Chimbote-A2A clocking.
+Root-level gating spends 28 ps of insertion ahead of the tree at SS (run T21), and the
+idle limit needs it. The structure is in Chimbote-A2A clocking.
 
 Power and area
 ~~~~~~~~~~~~~~

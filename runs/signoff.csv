@@ -3,7 +3,7 @@ chimbote_a2a,bench_cycles,8327
 chimbote_a2a,bench_four_destinations_tokens_per_cycle,4
 chimbote_a2a,bench_single_destination_tokens_per_cycle,4
 chimbote_a2a,bench_sustained_tokens_per_cycle,4
-chimbote_a2a,cell_area_um2,5467.6
+chimbote_a2a,cell_area_um2,5467.49
 chimbote_a2a,core_area_um2,158412
 chimbote_a2a,die_area_um2,162099
 chimbote_a2a,excepted_endpoints,360
@@ -11,7 +11,7 @@ chimbote_a2a,exceptions,32
 chimbote_a2a,hold_slack_ns,0.006732
 chimbote_a2a,max_delays_ns,1.176
 chimbote_a2a,period_ns,1.176
-chimbote_a2a,power_mw,304.912
+chimbote_a2a,power_mw,304.91
 chimbote_a2a,setup_slack_ns,0.002077
 chimbote_a2a,synth_cells,26144
 chimbote_a2a,timed_endpoints,38800

@@ -388,3 +388,16 @@ placement is the placer's routability estimate, not a global route.
      - 0 (sign-off)
      - 5,468 (hold-buffer script)
      - t20_port_margin.rst
+   * - T21
+     - chimbote_a2a
+     - 0751a1f
+     - run T20's layout to the fifth ECO round, then the tree stage with an SLVT root gate,
+       the sixth and seventh rounds, final stage, hand-off, sign-off (``SIGNOFF PASS``)
+       and own checks
+     - +2.1 (final stage); flat +2.1, ``txP_ready`` into the partitions +10.3
+     - 0 (final stage); flat 0
+     - +6.7 at FF (final stage); flat +6.1 at FF
+     - 0
+     - 0 (sign-off)
+     - 5,467 (sign-off)
+     - t21_root_gate.rst
