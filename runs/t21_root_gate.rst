@@ -2,7 +2,7 @@ T21: an SLVT root gate
 ======================
 
 Run T21 takes run T20's top, on run P11's partition, from the tree stage on with the
-flow of commit 0751a1f. Every stage before it is run T20's, since no input of those
+flow of commit 8aa7e94. Every stage before it is run T20's, since no input of those
 stages changed. The aim is the flat clock's insertion, 636.7 ps against 595 ps in run
 T20.
 

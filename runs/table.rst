@@ -390,7 +390,7 @@ placement is the placer's routability estimate, not a global route.
      - t20_port_margin.rst
    * - T21
      - chimbote_a2a
-     - 0751a1f
+     - 8aa7e94
      - run T20's layout to the fifth ECO round, then the tree stage with an SLVT root gate,
        the sixth and seventh rounds, final stage, hand-off, sign-off (``SIGNOFF PASS``)
        and own checks
