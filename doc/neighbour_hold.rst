@@ -2,8 +2,8 @@ Hold closure between neighbours
 ===============================
 
 We generated this section with ``python3 scripts/flat/neighbour_table.py --build build/flat --run
-'runs P11 and T20'`` from the flat timing sessions at SS and FF in func and shift on both levels'
-final netlists and SPEF of runs P11 and T20, at commit 0810555f82. All slacks are in ps, with the 10
+'runs P11 and T21'`` from the flat timing sessions at SS and FF in func and shift on both levels'
+final netlists and SPEF of runs P11 and T21, at commit 860cb6aeb1. All slacks are in ps, with the 10
 ps hold and 35 ps setup uncertainty and 5% OCV of the sign-off constraints. The scan classes come
 from the shift sessions and every other class from the func sessions.
 
@@ -30,7 +30,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 811.3
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_3/Y`` (32.0 / 47.9)
+     - ``clock_tap_3/Y`` (31.0 / 44.5)
    * - Partition and station A
      - station A to partition (``rst``)
      - 49.3
@@ -38,7 +38,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 792.4
      - 0 (0.00)
      - 8 (0.82)
-     - ``clock_tap_5/Y`` (33.2 / 49.9)
+     - ``clock_tap_5/Y`` (32.2 / 46.5)
    * - Station B and partitions
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
      - 41.2
@@ -46,7 +46,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 508.5
      - 0 (0.00)
      - 4864 (496.42)
-     - ``clock_column_2/Y`` (30.2 / 45.6)
+     - ``clock_column_2/Y`` (29.3 / 42.2)
    * - Station B and partitions
      - partitions to station B
      - no path
@@ -62,7 +62,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 650.0
      - 48 (4.90)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.2 / 20.7)
+     - ``clock_trunk_1/Y`` (10.2 / 17.3)
    * - Stations and allocator
      - allocator to stations
      - 17.5
@@ -70,28 +70,28 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 488.1
      - 233 (23.78)
      - 0 (0.00)
-     - ``clock_trunk_1/Y`` (11.2 / 20.7)
+     - ``clock_trunk_1/Y`` (10.2 / 17.3)
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
-     - 5057.5
-     - 5131.7
-     - 4608.3
+     - 5058.2
+     - 5134.1
+     - 4606.1
      - 0 (0.00)
      - 24 (2.45)
-     - ``clock_centre/Y`` (21.1 / 33.2)
+     - ``clock_centre/Y`` (20.1 / 29.8)
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 58.6
-     - 158.6
-     - 6456.1
+     - 59.5
+     - 164.4
+     - 6461.9
      - 0 (0.00)
      - 8 (0.82)
      - none, a port is one end
    * - Scan ports
      - row's last partition to ``scan_out`` ports
-     - 5085.2
-     - 5150.7
-     - 1725.7
+     - 5086.0
+     - 5150.8
+     - 1721.1
      - 0 (0.00)
      - 0 (0.00)
      - none, a port is one end
@@ -102,7 +102,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 304.6
      - 0 (0.00)
      - 368 (37.56)
-     - ``clock_trunk_1/Y`` (11.2 / 20.7)
+     - ``clock_trunk_1/Y`` (10.2 / 17.3)
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
      - 44.7
@@ -110,7 +110,7 @@ after it are the clock reconvergence pessimism removed on that path at FF and at
      - 846.7
      - 0 (0.00)
      - 0 (0.00)
-     - ``clock_tap_3/Y`` (32.0 / 47.9)
+     - ``clock_tap_3/Y`` (31.0 / 44.5)
 
 The worst slack of each class by partition follows, as hold at FF and at SS, then setup at SS. A
 station B serves the north and the south partition of its column, so its figures stand under both. A
@@ -153,7 +153,7 @@ dash marks a partition that the class does not reach.
      - station B to partitions (``alloc_base``, ``alloc_prefix``)
      - 47.3 / 191.2 / 617.7
      - 49.4 / 197.9 / 607.8
-     - 41.2 / 181.9 / 605.0
+     - 41.2 / 181.9 / 605.1
      - 43.8 / 187.6 / 593.5
      - 46.8 / 195.3 / 612.2
      - 52.0 / 203.4 / 601.9
@@ -182,20 +182,20 @@ dash marks a partition that the class does not reach.
    * - Scan stitches
      - ``scan_out`` to the next partition's ``scan_in``
      - - / - / -
-     - 5063.7 / 5140.5 / 4620.1
-     - 5059.7 / 5134.1 / 4608.3
-     - 5064.8 / 5145.8 / 4613.0
+     - 5064.4 / 5142.9 / 4617.9
+     - 5060.4 / 5136.5 / 4606.1
+     - 5065.5 / 5148.3 / 4610.8
      - - / - / -
-     - 5062.3 / 5139.7 / 4622.6
-     - 5057.5 / 5131.7 / 4611.6
-     - 5064.5 / 5145.6 / 4613.7
+     - 5063.0 / 5142.1 / 4620.4
+     - 5058.2 / 5134.1 / 4609.4
+     - 5065.2 / 5148.1 / 4611.5
    * - Scan ports
      - ``scan_in`` ports to the row's first partition
-     - 59.8 / 166.3 / 6456.1
+     - 60.7 / 172.1 / 6461.9
      - - / - / -
      - - / - / -
      - - / - / -
-     - 58.6 / 158.6 / 6512.8
+     - 59.5 / 164.4 / 6518.6
      - - / - / -
      - - / - / -
      - - / - / -
@@ -204,21 +204,21 @@ dash marks a partition that the class does not reach.
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5085.3 / 5150.7 / 1725.7
+     - 5086.1 / 5150.8 / 1721.1
      - - / - / -
      - - / - / -
      - - / - / -
-     - 5085.2 / 5151.1 / 1726.1
+     - 5086.0 / 5151.1 / 1721.6
    * - Register bus
      - ``cfg_*`` inputs into each partition
-     - 73.4 / 274.6 / 485.6
+     - 73.4 / 274.5 / 485.6
      - 22.2 / 192.9 / 587.5
      - 36.3 / 192.1 / 450.9
      - 151.7 / 396.7 / 316.0
-     - 83.5 / 284.9 / 470.3
+     - 83.5 / 284.8 / 470.3
      - 21.6 / 179.6 / 594.1
      - 19.4 / 182.2 / 482.7
-     - 152.5 / 405.4 / 304.6
+     - 152.2 / 405.4 / 304.6
    * - Register bus
      - ``cfg_rdata`` and ``cfg_done`` out
      - 55.4 / 87.5 / 846.7
